@@ -1,0 +1,311 @@
+==========================================
+Lifetime Fitter Specification
+==========================================
+
+1 Design
+========
+
+The lifetime fitter is a hardened partition of a fluorescence-lifetime imaging
+chip in IHP SG13G2. It receives one 256-bin photon histogram per pixel and
+returns the five parameters of a two-exponential decay convolved with the
+instrument response, plus an offset. The fit is Levenberg-Marquardt in
+decay-factor form, with exactly 12 trials per pixel, and a result leaves
+exactly 18,500 core cycles after its pixel's last input beat.
+
+The block is built from LANES identical lanes (4 as planned, 2 to 5 allowed)
+and one shared solver. Each lane holds two pixels in fit at a time, so the
+block fits one pixel per 8,400/LANES cycles. At 155 MHz and four lanes this is
+one pixel per 2,100 cycles, or a 256 x 256 frame per second. The histogram
+front end abuts the block on the west, and the frame assembler sits east,
+across the die. The ports, registers and result format are given in the
+Lifetime Fitter Interface.
+
+2 Units
+=======
+
+The block holds the units below. The generator, the accumulator and the lane
+control form fitter_lane, which is hardened once and placed LANES times. The
+other units form the top level, fitter.
+
+===============  ===========  ================================================================
+Unit             Level        Function
+===============  ===========  ================================================================
+generator        fitter_lane  recursive filtering of the response into four curves per bin,
+                              two cycles per bin
+accumulator      fitter_lane  model, residual, Neyman weight, chi-square and the 20
+                              normal-equation sums, two cycles per bin, twelve multipliers
+lane control     fitter_lane  slot commands, histogram and response write paths, trial
+                              parameter registers, curve buffer choice, BIST access to the
+                              lane's six SRAMs
+ingest           fitter       AXI4-Stream slave, lane and slot choice, framing, time stamp
+solver           fitter       two FP32 cores, each solving one damped 5 x 5 system at a time
+sequencer        fitter       slot grid of every lane, trial decisions, damping, counts, the
+                              sums store and the state of every pixel in fit
+result output    fitter       release entries, release timing, two-beat AXI4-Stream master
+control          fitter       AXI4-Lite slave, registers, response write path
+BIST access      fitter       registered BIST port, decode to the lanes, read-back mux
+===============  ===========  ================================================================
+
+3 Fit Schedule
+==============
+
+3.1 Slots and Phases
+--------------------
+
+Each lane works in slots of 700 cycles. In every slot the generator computes
+one pixel's curves into one curve buffer while the accumulator reads the other
+curve buffer for the other pixel. The two pixels of a lane are its phases 0
+and 1, and they swap units every slot. In lane slot k the phase (k mod 2)
+generates and the other phase accumulates. Phase p always writes and reads
+curve buffer p.
+
+A trial of one pixel is a generator slot followed by an accumulator slot, and a
+fit is 24 slots (16,800 cycles). The accumulator starts at slot offset 0 and
+the generator at offset 170. The accumulator's sums leave the lane from offset
+at most 545. The chi-square goes first, then the 20 sums, one word a cycle.
+The solver returns five parameter words, one a cycle, which must reach the
+lane by offset 160 of the next slot, in which the same phase generates. The
+solver must send its first answer word within 300 cycles of the first sum
+word's arrival at the top.
+
+The slot grid of lane l is offset by floor(700 l / LANES) cycles from that of
+lane 0 (0, 233 and 466 at three lanes, 0, 175, 350 and 525 at four). The
+solver therefore receives one request every 700/LANES cycles or more (175 at
+four lanes, 140 at five). Each of its two cores must finish a request within
+twice that spacing, 280 cycles at five lanes, so that a core is always free.
+
+3.2 Fit Start and Release
+-------------------------
+
+A pixel loads into a free histogram slot of a lane. Its last beat is accepted
+only when one phase of that lane will be free at the start of one of its own
+generator slots within 1,400 cycles. The fit starts at that slot with the
+seeds as the first trial's parameters. The result is ready about 16,700
+cycles after the start, waits in its phase's release entry and leaves exactly
+18,500 cycles after the last beat. The wait in the entry is therefore between
+about 400 and 1,800 cycles. Each entry holds the result fields, the release
+cycle and the flag that a final decay factor lies on a clamp bound.
+
+The latency is fixed because the assembler places results by count.
+Pipelining cannot recover throughput here, because each recursion in the
+generator closes in its two cycles per bin and the latency is fixed.
+
+4 Arithmetic
+============
+
+All fixed-point operations below are exact integer operations. A right shift
+(>>) of a signed value is an arithmetic shift (rounding towards minus
+infinity). Products are never rounded except where a shift is written. Sums
+over the 256 bins are exact.
+
+4.1 Formats
+-----------
+
+The formats of the fit are listed below. Un.f is an unsigned number of n bits
+with f fraction bits, and the stated value is the integer times 2^-f.
+
+===========================  =========  ======================================
+Quantity                     Format     Note
+===========================  =========  ======================================
+histogram bin h              U16.0      counts
+response bin r               U16.16     sum over the bins at most 1 for a
+                                        useful fit
+decay factors D1, D2         U16.16     clamped to [D_MIN, D_MAX]
+complement E = 2^16 - D      U17.16
+amplitudes A1, A2            U22.4      counts, clamped to [0, A_MAX]
+offset B                     U20.4      counts, clamped to [0, B_MAX]
+curve state y, w             U24.24     inside the generator
+curves Y1, W1, Y2, W2        U16.16     stored in the curve buffers
+weight g                     U24.24     per count
+===========================  =========  ======================================
+
+4.2 Generator
+-------------
+
+For each component (D = D1 for component 1, D = D2 for component 2) the
+generator runs two recursions over the bins n = 0 to 255, starting from
+y = w = 0::
+
+    y[n] = min( ((D * y[n-1]) >> 16) + (r[n] << 8), 2^24 - 1 )
+    w[n] = w[n-1] + ((E * (y[n-1] - w[n-1])) >> 16)
+    Y[n] = y[n] >> 8
+    W[n] = w[n] >> 8
+
+y is the response filtered by the decay, and w equals (1 - D) times the
+derivative of y by D, so that it stays within the range of y. Curve buffer
+word n holds {W2, Y2, W1, Y1}, with Y1 in bits 15:0.
+
+4.3 Accumulator
+---------------
+
+For each bin n the accumulator reads h = h[n] and the curve word, and forms
+the Jacobian columns J1 = Y1, J2 = W1, J3 = Y2, J4 = W2 and J5 = 1::
+
+    m  = ((A1 * Y1) >> 16) + ((A2 * Y2) >> 16) + B
+    r  = sat24((h << 4) - m)                 -- clamp to [-2^23, 2^23 - 1]
+
+The Neyman weight g is about 2^24 / max(h, 1). The floor is applied to the
+count first, as a test of its upper bits, and the reciprocal is a table
+followed by one Newton step::
+
+    h' = 1 if h = 0, else h                  -- count floor
+    k  = index of the leading one of h'      -- 0 to 15
+    q  = h' << (15 - k)                      -- q[15] = 1
+    i  = q[14:7]
+    T  = floor((2^24 - 1) / (256 + i))       -- 256-entry table, 16 bits
+    e  = (2^32 - q * T) >> 16
+    g  = (T * e) >> (7 + k)
+
+The weighted terms and the sums follow::
+
+    wr    = (g * r) >> 16                    -- signed, 2^-12
+    v[j]  = (g * J[j]) >> 16                 -- j = 1..4, 2^-24
+
+    CHI2  = sum r * wr                       -- 2^-16
+    N[jk] = sum v[j] * J[k]                  -- 1 <= j <= k <= 4, 2^-40
+    N[j5] = sum v[j]                         -- j = 1..4, 2^-24
+    N[55] = sum g                            -- 2^-24
+    G[j]  = sum J[j] * wr                    -- j = 1..4, 2^-28
+    G[5]  = sum wr                           -- 2^-12
+
+These are 24 multiplications per bin, done by twelve multipliers over the two
+cycles of each bin. The 21 results leave the lane as 64-bit two's complement
+words in this order: CHI2, N11, N12, N13, N14, N15, N22, N23, N24, N25, N33,
+N34, N35, N44, N45, N55, G1, G2, G3, G4, G5. The last column after each sum
+above is the unit of its least significant bit (u below).
+
+4.4 FP32 Operations
+-------------------
+
+The solver and the sequencer use IEEE 754 binary32 values with these rules.
+
+* Every operation computes the exact result and rounds it once to a 24-bit
+  significand, to nearest with ties to even.
+* A rounded result below 2^-126 in magnitude becomes zero of the same sign,
+  and a subnormal operand is read as zero of the same sign.
+* A rounded result of 2^128 or more in magnitude becomes infinity.
+* An invalid operation gives a NaN. Any NaN fails the solve that meets it, so
+  its bits are not specified.
+
+fma(a, b, c) is a * b + c with one rounding. mul(a, b) and add(a, c) round
+once, like fma(a, b, -0) and fma(a, 1, c). recip(d) is 1 / d, correctly
+rounded. max(a, b) is a when a >= b, otherwise b.
+
+cvt(x, u) converts a 64-bit word x with the unit 2^-u to FP32: x is rounded to
+24 significant bits and then scaled by 2^-u, which is exact for every word the
+lanes produce.
+
+4.5 Solver
+----------
+
+A solve takes the pixel's accepted sums N and G (FP32, converted with the
+units of section 4.3), its accepted parameters, its damping exponent L and the
+registers DAMP_FLOOR (F), A_MAX, B_MAX, D_MIN and D_MAX. The parameters are
+first taken exactly into FP32: a1 = A1 2^-4, a2 = A2 2^-4, b = B 2^-4,
+d1 = D1 2^-16, d2 = D2 2^-16, e1 = (2^16 - D1) 2^-16 and e2 = (2^16 - D2) 2^-16.
+
+The columns of the amplitudes' decay factors are scaled by the amplitudes.
+Each line is one rounded operation, in this order::
+
+    M11 = N11            M12 = mul(a1, N12)          M13 = N13
+    M14 = mul(a2, N14)   M15 = N15
+    M22 = mul(a1, mul(a1, N22))                      M23 = mul(a1, N23)
+    M24 = mul(a1, mul(a2, N24))                      M25 = mul(a1, N25)
+    M33 = N33            M34 = mul(a2, N34)          M35 = N35
+    M44 = mul(a2, mul(a2, N44))                      M45 = mul(a2, N45)
+    M55 = N55
+    R1 = G1   R2 = mul(a1, G2)   R3 = G3   R4 = mul(a2, G4)   R5 = G5
+
+The diagonal is damped with lambda = 2^L, never below lambda times F, so that
+a zero column gives a zero step::
+
+    Mii = fma(lambda, max(Mii, F), Mii)      -- i = 1..5
+
+The system is factored as L D L^T (Cholesky without square roots), with
+Mij = Mji::
+
+    for j = 1..5:
+        t = Mjj
+        for k = 1..j-1:  t = fma(-U[j][k], L[j][k], t)
+        D[j] = t                             -- fails unless finite and > 0
+        P[j] = recip(D[j])
+        for i = j+1..5:
+            t = Mij
+            for k = 1..j-1:  t = fma(-U[i][k], L[j][k], t)
+            U[i][j] = t
+            L[i][j] = mul(t, P[j])
+
+The substitutions follow::
+
+    for i = 1..5:
+        t = Ri
+        for k = 1..i-1:  t = fma(-L[i][k], z[k], t)
+        z[i] = t
+    x5 = mul(z5, P5)
+    for i = 4..1:
+        t = mul(z[i], P[i])
+        for k = i+1..5:  t = fma(-L[k][i], x[k], t)
+        x[i] = t
+
+The new parameters are::
+
+    a1' = add(a1, x1)      d1' = fma(e1, x2, d1)
+    a2' = add(a2, x3)      d2' = fma(e2, x4, d2)
+    b'  = add(b, x5)
+
+The solve fails if a pivot D[j] is not a finite value above zero, or if any of
+x1 to x5 or of the new parameters is not finite. Otherwise each new parameter
+is clamped (a1' and a2' to [0, A_MAX 2^-4], d1' and d2' to
+[D_MIN 2^-16, D_MAX 2^-16], b' to [0, B_MAX 2^-4]) and converted back to its
+integer format by rounding to nearest even (A = round(16 a'), D =
+round(65536 d'), B = round(16 b')). When the solve fails, the next trial uses
+the accepted parameters and is rejected whatever its chi-square.
+
+4.6 Trial Decisions
+-------------------
+
+The first trial of a pixel uses the seed registers and L = L_INIT. After the
+accumulator pass of trial t the sequencer converts its chi-square,
+c = cvt(CHI2, 16), and decides.
+
+* Trial 1 is accepted.
+* A later trial is accepted when its solve did not fail and c is less than
+  the accepted chi-square C.
+
+On acceptance the trial's sums replace the accepted sums, its parameters
+become the accepted parameters and C = c. For t > 1 the exponent becomes
+max(L - L_DOWN, L_MIN). On rejection it becomes min(L + L_UP, L_MAX) and the
+retry count rises by one. Before trials 2 to 12 a solve gives the next
+parameters from the accepted sums, parameters and exponent. After trial 12
+the result holds the accepted parameters, CHI2 = min(floor(16 C), 2^20 - 1),
+ACCEPTED, RETRIES and the flags. The clamp flag of the release entry is set
+when the accepted D1 or D2 equals D_MIN or D_MAX.
+
+5 Operating Rules
+=================
+
+These rules settle the cases in which traffic, configuration and test meet.
+Their port-level form is in the Lifetime Fitter Interface.
+
+* The assembler keeps res_tready high. The latency is exact only while
+  res_tready is high in each result's release cycle. A result that finds it
+  low leaves later, flagged and counted, and hist_tready is held low while
+  any result is overdue. A fit that ends while its phase's release entry is
+  occupied keeps its result in the sequencer, and the phase stays idle, until
+  the entry empties. No result is lost or reordered.
+* A pixel ends at hist_tlast or at its 128th beat, whichever comes first.
+  Missing bins are zero, beats after a 128th beat without hist_tlast are
+  dropped up to the next hist_tlast, and such a pixel is fitted, flagged and
+  counted.
+* Configuration and response writes are refused with SLVERR, and change
+  nothing, while the fitter is busy and while BIST mode is requested or
+  active. Reads are served at any time.
+* BIST mode is entered and left only while the fitter is idle, and
+  hist_tready is low in BIST mode. Each SRAM wrapper holds A_MEN and
+  A_BIST_MEN low in the cycle before and the cycle after A_BIST_EN changes.
+  After BIST the response must be loaded again, which STATUS.RELOAD shows,
+  and no pixel is taken until it is.
+* A pivot that is not positive, or a result that is not finite, makes the
+  trial a rejected one. The parameters are kept and the damping is raised.
+  The damping exponent stays within [L_MIN, L_MAX], and the parameters are
+  clamped before they reach the lanes.
