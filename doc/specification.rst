@@ -309,3 +309,232 @@ Their port-level form is in the Lifetime Fitter Interface.
   trial a rejected one. The parameters are kept and the damping is raised.
   The damping exponent stays within [L_MIN, L_MAX], and the parameters are
   clamped before they reach the lanes.
+
+6 Memories
+==========
+
+All 24 memories are the kit's single-port SRAMs with a BIST port, behind one
+wrapper module per size. A_DLY is tied high, and A_BIST_CLK takes the lane
+clock. Each lane holds six of them, listed below.
+
+==============  ================================  =====  ======================  ========================
+Memory          Macro                             Count  Written by              Read by
+==============  ================================  =====  ======================  ========================
+histogram slot  RM_IHPSG13_1P_256x16_c2_bm_bist   3      ingest, one bin a cycle accumulator, one bin every
+                                                                                 two cycles
+response        RM_IHPSG13_1P_256x16_c2_bm_bist   1      control, only while     generator, one bin every
+                                                         idle                    two cycles
+curve buffer    RM_IHPSG13_1P_256x64_c2_bm_bist   2      generator, one bin      accumulator, one bin every
+                                                         every two cycles        two cycles
+==============  ================================  =====  ======================  ========================
+
+The SRAM read path sets the clock. Its clock-to-output is 5.15 to 5.3 ns at
+the slow corner against a 6.451 ns period, which leaves about 0.45 ns after
+OCV, setup and uncertainty. Every read data bit is therefore registered by a
+flip-flop next to the macro's pins with no logic in between. Hold into the
+SRAM data pins is 1.05 ns at the slow corner and 0.41 ns at the fast corner,
+so hold repair needs margin at both corners. A_BIST_EN has no timing check in
+the Liberty view, so it is driven from a register in the wrapper and its path
+is bounded in the constraints.
+
+Reads and writes of one SRAM never meet. A histogram slot is loaded while no
+phase owns it, the response is written only while the fitter is idle, and
+the curve buffer of a phase is written in the phase's generator slot and read
+in its accumulator slot.
+
+7 Clocks, Resets and Test
+=========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, listed below. Nothing is asynchronous, so the
+design holds no synchronizer.
+
+==========  =================  ==============================================
+Clock       Rate               Use
+==========  =================  ==============================================
+clk         155 MHz, 6.451 ns  every lane and every core register
+axil_clk    77.5 MHz, 12.902   AXI4-Lite handshake only. It is clk divided by
+            ns                 two outside the block, with aligned rising
+                               edges, and is timed with clk.
+==========  =================  ==============================================
+
+Every path between the two clocks is timed as a single-cycle path at the clk
+period. Requests from the AXI4-Lite side are held for a whole axil_clk cycle,
+and the core holds each answer until the AXI4-Lite side has taken it, so the
+transfer is correct at either phase of axil_clk.
+
+7.2 Resets
+----------
+
+rst_n clears the core domain and axil_rst_n the AXI4-Lite domain. Both are
+synchronous to their clocks. Each side of the domain boundary sees a
+registered copy of the other side's reset, so that an access outstanding when
+either reset asserts ends in a defined way. Their minimum lengths (8 clk
+cycles and 4 axil_clk cycles) cover the boundary registers, the lane port
+registers and the SRAM wrappers' mode registers. The behaviour of every port
+during each reset is given in the Lifetime Fitter Interface, section 7.
+
+7.3 Test
+--------
+
+The block has two modes, listed below.
+
+=====  ====================================  ===========================
+Mode   Clocks                                Controls
+=====  ====================================  ===========================
+func   clk and axil_clk at speed             scan_en = 0, test_mode = 0
+shift  both clock ports carry a 25 MHz       scan_en = 1, test_mode = 1
+       test clock
+=====  ====================================  ===========================
+
+Every flip-flop is a scan flip-flop. Each lane has four chains. The top has
+four core chains and one chain for the AXI4-Lite domain, so no chain mixes
+the two clocks. Chains are stitched by placement. Clock gates are the kit's
+sg13g2_slgcp_1 behind a wrapper, with their test enable driven by scan_en or
+test_mode. They gate the generator and accumulator datapaths between passes,
+each solver core between requests and every entry of the sums store.
+
+Spare cells are placed after global placement in every 150 um square of the
+placeable area of both levels, and are at least 2% of the cell area. A group
+holds one scan flip-flop, clocked and in a chain, and NAND2, NOR2, inverter,
+MUX2, XOR2 and A21OI cells with tied inputs.
+
+8 Levels and Floorplan
+======================
+
+8.1 Levels
+----------
+
+fitter_lane is hardened once and placed LANES times, and fitter is the top.
+The static IR drop of the two levels adds, so each level is held to half of
+the specification's 3% per rail. The grids are given below.
+
+===========  =============  ==========================================================
+Level        Signal layers  Power grid
+===========  =============  ==========================================================
+fitter_lane  Metal2-Metal5  Metal1 rails, TopMetal1 straps with stacked vias to the
+                            rails, Metal5 straps over the SRAMs' Metal4 supply pins.
+                            The TopMetal1 straps are the lane's supply pins.
+fitter       Metal2-Metal5  Metal1 rails, TopMetal1 straps on the lanes' pitch and
+                            offset, so that they overlap the lanes' supply pins
+===========  =============  ==========================================================
+
+TopMetal2 belongs to the chip's top level and is never used.
+
+8.2 Floorplan
+-------------
+
+The die is a 2:1 rectangle with its long edges north and south, under 7 mm2.
+Each level starts at 62% utilization of cells and SRAMs over its core. The
+lane outline is derived first from its measured area, and the die from the
+lanes outward.
+
+The data flow runs west to east inside each lane, so the lanes are horizontal
+bands stacked north to south. The ingest stands in a west column next to the
+histogram pins. The east column holds the solver at mid-height with the
+sequencer and the sums store around it, the result output against the east
+edge, and control and BIST access in the north-east corner under their pins.
+
+Inside a lane the order from west to east is the response SRAM and the
+generator, the two curve buffers, and the accumulator with the three histogram
+slots. Every SRAM sits on the lane's north edge (R0) or south edge (MX) with
+its pins facing the lane's centre, at least 120 um from the lane's east edge.
+The channel between the two curve buffers holds their write and read
+registers. The histogram write bus enters at the lane's west edge and is
+pipelined east to the slots inside the lane. The top routes nothing over a
+lane. The sums and parameters cross the lane edge on serial buses, so about
+110 wires per lane converge on the solver.
+
+The block's pins are placed by edge as listed below.
+
+=====  ==================================================================
+Edge   Ports
+=====  ==================================================================
+west   hist_*
+east   res_*
+north  s_axil_*, bist_*
+south  clk, axil_clk, rst_n, axil_rst_n, scan_en, test_mode, scan_in,
+       scan_out
+=====  ==================================================================
+
+9 Timing Budgets
+================
+
+The port budgets below are the specification's. Setup uncertainty is 190 ps,
+hold uncertainty 50 ps, and OCV is 5% early and late on cells and nets.
+Minimum delays are zero.
+
+==================  ===========  ============  =========
+Ports               Input delay  Output delay  Clock
+==================  ===========  ============  =========
+hist_*              2.6 ns       2.6 ns        clk
+res_*               3.2 ns       3.2 ns        clk
+s_axil_*            5.8 ns       5.8 ns        axil_clk
+all others, and     40% of the   40% of the    their own
+every port in       period       period
+shift
+==================  ===========  ============  =========
+
+Every top and lane port is registered on both sides of each boundary. The
+lane's own port budgets give 40% of the period to the top's wires and are
+checked by flat timing. The generator's recursion closes in its two cycles,
+the accumulator's multipliers and the solver's fused multiply-add are
+pipelined to one multiplication stage per cycle, and the sums store and the
+solver sit within one cycle's wire of each other.
+
+10 Late Changes
+===============
+
+A metal-only respin will carry two changes, each made by a script on the
+routed base database with base spare cells only.
+
+Change 1 raises the Neyman weight floor from one count to two (h' = 2 when
+h < 2). The floor is applied to the count before the reciprocal, as a test of
+its upper bits, in a small module with a registered output, so the change is
+a few gates on each accumulator's weight path. It is made once in the lane's
+database, which every lane shares.
+
+Change 2 sets result bit 62 of the second beat when a final decay factor lies
+on a clamp bound. Each release entry already carries that flag, which the
+CLAMPED counter counts at release, so the change is one spare flip-flop as the
+bit's output register and a few gates of beat select.
+
+11 Verification
+===============
+
+The reference model is written in Python from sections 4 and 5 and matches
+every result bit of the RTL. It generates the testbench's inputs and expected
+results. The self-checking top-level testbench is written from this
+specification and the interface description by an engineer who did not write
+the RTL, and runs in Verilator and in the project's four-state simulator. Its
+runs are listed below.
+
+==============  ==============================================================
+Run             Checks
+==============  ==============================================================
+workload        sustained traffic from an upstream that never stalls, every
+                result against the model, latency, order, throughput; also the
+                power workload
+resets          each reset alone in mid-traffic, both together, minimum
+                lengths, random start state, an access in the first cycle
+                after each, each cycle of a transfer between the clocks
+backpressure    res_tready low for one cycle at a release and for 20,000
+                cycles
+axil            writes while busy and while idle, refusals, read and write
+                together
+bist            every SRAM through the BIST port, bist_en raised mid-load and
+                mid-pass, reload after BIST
+numeric         all-zero histogram, equal decay seeds, saturated histogram,
+                largest damping step, amplitude clamped at zero
+framing         hist_tlast at beat 64 and at beat 130
+clamp           final decay factors on a clamp bound, CLAMPED counter
+==============  ==============================================================
+
+The workload run prints the figures lanes, pixel_cycles (mean cycles between
+results after the first) and latency_cycles (last input beat to first result
+beat, the same for every pixel). A solver unit testbench runs requests at the
+five-lane rate of one every 140 cycles and checks every answer and its
+deadline. SVA assertions in the RTL check the solver deadline and the SRAM
+wrappers' quiet cycles around a BIST mode change.
