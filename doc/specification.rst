@@ -281,6 +281,27 @@ the result holds the accepted parameters, CHI2 = min(floor(16 C), 2^20 - 1),
 ACCEPTED, RETRIES and the flags. The clamp flag of the release entry is set
 when the accepted D1 or D2 equals D_MIN or D_MAX.
 
+4.7 Conventions
+---------------
+
+The rules below settle details that the sections above leave open.
+
+* The exponent is updated after each trial, and the solve for the next trial
+  uses the new value. Trial 1 leaves it unchanged, and no solve follows
+  trial 12, so a pixel has 11 solves.
+* L + L_UP and L - L_DOWN are formed without wrap-around and then limited.
+* A chi-square equal to the accepted one rejects the trial.
+* A trial after a failed solve runs with the accepted parameters, and its
+  sums are never used.
+* Seeds are not clamped. The clamp flag compares the accepted D1 and D2 with
+  D_MIN and D_MAX, also while they are still the seeds.
+* The flush to zero applies to the value already rounded to 24 bits, so a
+  value that rounds up to 2^-126 is kept.
+* An exact zero sum is +0 unless both addends are -0.
+* max returns its operands' own bits, and b where a NaN is involved. A
+  subnormal DAMP_FLOOR is read as zero by the fused multiply-add.
+* The answer words are D1, D2, A1, A2 and B, zero-extended.
+
 5 Operating Rules
 =================
 
@@ -320,12 +341,12 @@ clock. Each lane holds six of them, listed below.
 ==============  ================================  =====  ======================  ========================
 Memory          Macro                             Count  Written by              Read by
 ==============  ================================  =====  ======================  ========================
-histogram slot  RM_IHPSG13_1P_256x16_c2_bm_bist   3      ingest, one bin a cycle accumulator, one bin every
-                                                                                 two cycles
+histogram slot  RM_IHPSG13_1P_256x16_c2_bm_bist   3      ingest, one bin a cycle accumulator, every cycle
+                                                                                 (each bin twice)
 response        RM_IHPSG13_1P_256x16_c2_bm_bist   1      control, only while     generator, one bin every
                                                          idle                    two cycles
-curve buffer    RM_IHPSG13_1P_256x64_c2_bm_bist   2      generator, one bin      accumulator, one bin every
-                                                         every two cycles        two cycles
+curve buffer    RM_IHPSG13_1P_256x64_c2_bm_bist   2      generator, one bin      accumulator, every cycle
+                                                         every two cycles        (each bin twice)
 ==============  ================================  =====  ======================  ========================
 
 The SRAM read path sets the clock. Its clock-to-output is 5.15 to 5.3 ns at
@@ -337,7 +358,10 @@ so hold repair needs margin at both corners. A_BIST_EN has no timing check in
 the Liberty view, so it is driven from a register in the wrapper and its path
 is bounded in the constraints.
 
-Reads and writes of one SRAM never meet. A histogram slot is loaded while no
+The accumulator reads each bin twice, once for the model and the weight and
+once when the count and the columns enter the products. This costs SRAM read
+power but saves about 600 flip-flops of delay line per lane. Reads and writes
+of one SRAM never meet. A histogram slot is loaded while no
 phase owns it, the response is written only while the fitter is idle, and
 the curve buffer of a phase is written in the phase's generator slot and read
 in its accumulator slot.
