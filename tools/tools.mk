@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------
+# tools.mk : tool commands behind the flow's generic steps
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Executables
+# ===============================================================
+SYNTH_EXE := /usr/local/bin/gatesyn
+PNR_EXE   := /usr/local/bin/laypnr
+SIM_EXE   := /usr/local/bin/poppy
+EQUIV_EXE := /usr/local/bin/eqcheck
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+# The synthesis script reads its inputs from SYNTH_* variables
+SYNTH_RUN := $(SYNTH_EXE) $(TOOLS_DIR)synth.tcl
+
+# ===============================================================
+# Place and route
+# ===============================================================
+# The stock flow takes the router's command line unchanged
+export OPENROAD_EXE := $(PNR_EXE)
+
+# One session of the P&R tool on a script, for views and reports
+PNR_RUN := $(PNR_EXE) -no_init -exit
+
+# ===============================================================
+# Simulation and equivalence
+# ===============================================================
+SIM_RUN   := $(SIM_EXE) sim
+EQUIV_RUN := $(EQUIV_EXE) --config
