@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------
+# fitter_lane_shift.sdc : lane constraints, scan shift mode
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Test clock
+# ===============================================================
+create_clock -name clk -period 40.0 [get_ports clk]
+
+set_clock_uncertainty -setup 0.19 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ===============================================================
+# Mode
+# ===============================================================
+# Shift holds the scan enable and the clock gates' test enable
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ===============================================================
+# Port environment
+# ===============================================================
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ===============================================================
+# Port budgets
+# ===============================================================
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set lane_budget  [expr {0.40 * 40.0}]
+
+set_input_delay  {*}$core_arrival -max $lane_budget [all_inputs -no_clocks]
+set_input_delay  {*}$core_arrival -min 0.0          [all_inputs -no_clocks]
+set_output_delay {*}$core_arrival -max $lane_budget [all_outputs]
+set_output_delay {*}$core_arrival -min 0.0          [all_outputs]
+
+# ===============================================================
+# SRAM BIST enable
+# ===============================================================
+# A_BIST_EN has no timing check in the SRAM Liberty, so its path would be
+# untimed. Bound it to keep the driving register next to the macro.
+set_max_delay 2.0 -ignore_clock_latency -to [get_pins -hierarchical */A_BIST_EN]

@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------
+# config.mk : top layout settings by stage
+# ---------------------------------------------------------------
+include $(FLOW_BUILD)/outline.mk
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = fitter
+export DESIGN_NICKNAME = fitter
+
+LEVEL_DIR  := $(PROJECT_ROOT)/flow/fitter
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+LANE_VIEWS := $(FLOW_BUILD)/fitter_lane/views
+LANE_GDS   := $(FLOW_BUILD)/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds
+
+# ===============================================================
+# Inputs
+# ===============================================================
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter/synth/fitter.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/fitter_flow.sdc
+
+# The lane is a hard macro with its abstract and a view per corner
+export ADDITIONAL_LEFS      = $(LANE_VIEWS)/fitter_lane.lef
+export ADDITIONAL_GDS       = $(LANE_GDS)
+export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/fitter_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/fitter_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(LANE_VIEWS)/fitter_lane_typ.lib
+export CORNERS              = slow fast
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+export DIE_AREA             = $(TOP_DIE_AREA)
+export CORE_AREA            = $(TOP_CORE_AREA)
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/routing.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
+export MACRO_PLACE_HALO     = 6 6
+export TAPCELL_TCL          = $(COMMON_DIR)/rows.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ===============================================================
+# Placement
+# ===============================================================
+export PLACE_DENSITY        = 0.65
+export TNS_END_PERCENT      = 100
+
+# ===============================================================
+# Clock tree and repair
+# ===============================================================
+export HOLD_SLACK_MARGIN      = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC              = $(SDC_FILE)
+
+# ===============================================================
+# Route and finish
+# ===============================================================
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

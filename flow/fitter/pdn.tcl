@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------
+# pdn.tcl : top supply grid on the lanes' strap pitch
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Supply nets
+# ===============================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===============================================================
+# Lane supply pins
+# ===============================================================
+# The top's TopMetal1 straps must lie exactly on the lanes' own, which
+# are the lanes' supply pins, so the offset comes from the first full
+# height ground strap of the northern lane.
+set strap_width 2.20
+set strap_pitch 75.60
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set lane  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+        set lane $inst
+        break
+    }
+}
+if {$lane eq ""} {
+    error "pdn: no fitter_lane instance"
+}
+set master [$lane getMaster]
+set ground_straps {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "GROUND"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] == [$master getHeight]} {
+                lappend ground_straps [$box xMin]
+            }
+        }
+    }
+}
+if {![llength $ground_straps]} {
+    error "pdn: fitter_lane has no TopMetal1 ground strap"
+}
+set first_strap [lindex [lsort -integer $ground_straps] 0]
+set strap_centre [expr {([lindex [$lane getLocation] 0] + $first_strap) / double($dbu) + $strap_width / 2}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {fmod($strap_centre - $core_left, $strap_pitch)}]
+
+# ===============================================================
+# Core grid
+# ===============================================================
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
+
+add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+    -starts_with GROUND -extend_to_boundary
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -1,0 +1,28 @@
+# Lifetime fitter, top level: implementation
+include = "signoff/fitter.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/fitter/synth/fitter.v"
+def   = "build/flow/fitter/results/ihp-sg13g2/fitter/base/6_final.def"
+gds   = "build/flow/fitter/results/ihp-sg13g2/fitter/base/6_final.gds"
+
+[[macro]]
+name = "fitter_lane"
+lef  = "build/flow/fitter_lane/views/fitter_lane.lef"
+gds  = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds"
+lib  = { slow = "build/flow/fitter_lane/views/fitter_lane_slow.lib", typical = "build/flow/fitter_lane/views/fitter_lane_typ.lib", fast = "build/flow/fitter_lane/views/fitter_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fitter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fitter_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the flip-flops after the floorplan, and the chains are stitched by placement"

@@ -1,0 +1,31 @@
+# Lifetime fitter, lane partition: implementation
+include = "signoff/fitter_lane.limits.toml"
+design  = "designs/fitter_lane.json"
+
+[files]
+synth = "build/flow/fitter_lane/synth/fitter_lane.v"
+def   = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.def"
+gds   = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds"
+
+# Every lane port is registered on both sides of the boundary, and each
+# side gets 40% of the period
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fitter_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fitter_lane_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the flip-flops after the floorplan, and the chains are stitched by placement"
