@@ -176,7 +176,9 @@ OKAY, at any time. A refused write counts in REFUSED.
 
 The fitter is busy from the first accepted beat of a pixel until that pixel's
 result has left, that is while any pixel is loading, waiting, in fit, held or
-awaiting release.
+awaiting release. BUSY rises two cycles after the first beat, so the order of
+a write and a pixel's first beat that arrive within two cycles of each other
+is free.
 
 5.2 Register Map
 ----------------
@@ -243,8 +245,13 @@ bist_sel selects SRAM (bist_sel mod 6) of lane (bist_sel / 6). In each lane, 0
 to 2 are the histogram slots, 3 is the response and 4 and 5 are the curve
 buffers. The 256x16 SRAMs take bist_wdata[15:0] and return their word in
 bist_rdata[15:0] with the upper bits zero. A select beyond the last lane
-writes nothing and reads 0. Read data appears on bist_rdata five cycles after
+writes nothing and reads 0. Read data appears on bist_rdata six cycles after
 the read's request cycle and holds until the next read's data appears.
+
+bist_en must not rise while a pixel is loading. If it does, hist_tready stays
+low, the loading pixel cannot end, and BIST mode is not entered until bist_en
+falls again, after which the pixel's remaining beats are taken. Pixels already
+in fit complete normally while bist_en is high.
 
 BIST mode ends when bist_en is low. STATUS.BIST then falls, STATUS.RELOAD is
 set, and the fitter takes pixels again once the response has been reloaded.
@@ -260,7 +267,8 @@ result output, configuration registers and counters, and ends BIST mode.
 Pixels in fit are lost. STATUS.RELOAD is set. rst_n must be held low for at
 least 8 clk cycles.
 
-While rst_n is low, hist_tready and res_tvalid are low, and bist_rdata is 0.
+From the first clk edge at which rst_n is low, hist_tready and res_tvalid are
+low and bist_rdata is 0, until rst_n is released.
 The AXI4-Lite side sees a registered copy of rst_n. While that copy is
 asserted, s_axil_awready, s_axil_wready and s_axil_arready are low, and an
 access already taken is answered with SLVERR (and rdata 0) without being done.
@@ -271,9 +279,10 @@ access already taken is answered with SLVERR (and rdata 0) without being done.
 axil_rst_n clears the AXI4-Lite interface only. It must be held low for at
 least 4 axil_clk cycles. While it is low, s_axil_awready, s_axil_wready,
 s_axil_arready, s_axil_bvalid and s_axil_rvalid are low. The core domain sees a
-registered copy of axil_rst_n. An access that reached the core domain before
-that copy was asserted is completed there (a write takes effect), and its
-response is discarded. Configuration registers keep their values.
+copy of the request, which axil_rst_n clears. An access that reached the core
+domain before axil_rst_n was asserted is completed there (a write takes
+effect), and its response is discarded. Configuration registers keep their
+values.
 
 7.3 After a Reset
 -----------------

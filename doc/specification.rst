@@ -393,9 +393,9 @@ transfer is correct at either phase of axil_clk.
 ----------
 
 rst_n clears the core domain and axil_rst_n the AXI4-Lite domain. Both are
-synchronous to their clocks. Each side of the domain boundary sees a
-registered copy of the other side's reset, so that an access outstanding when
-either reset asserts ends in a defined way. Their minimum lengths (8 clk
+synchronous to their clocks. The AXI4-Lite side sees a registered copy of
+rst_n, and axil_rst_n clears the request that the core side sees, so that an
+access outstanding when either reset asserts ends in a defined way. Their minimum lengths (8 clk
 cycles and 4 axil_clk cycles) cover the boundary registers, the lane port
 registers and the SRAM wrappers' mode registers. The behaviour of every port
 during each reset is given in the Lifetime Fitter Interface, section 7.

@@ -5,7 +5,7 @@
 module ingest
   import fitter_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

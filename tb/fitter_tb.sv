@@ -15,7 +15,7 @@ module fitter_tb;
   localparam int RESULT_SPACING = 256;
   localparam int PIXEL_BEATS    = 128;
   localparam int LANE_CYCLES    = 8400;
-  localparam int BIST_LATENCY   = 5;
+  localparam int BIST_LATENCY   = 6;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXIL_RESET_MIN = 4;
   localparam int ANSWER_LIMIT   = 16;

@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------
+# Makefile : model, bench, layout and sign-off of the fitter
+# ---------------------------------------------------------------
+include flow/flow.mk
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CHECKS  := build/checks
+
+# ===============================================================
+# Continuous integration
+# ===============================================================
+# The test command of the README. It stops at the first failure.
+.PHONY: test
+test: lock model-check solver-bench bench early check-floorplan
+
+.PHONY: lock
+lock:
+	$(SIGNOFF) validate signoff/fitter.toml
+	$(SIGNOFF) validate signoff/fitter_lane.toml
+
+# ===============================================================
+# Reference model and cases
+# ===============================================================
+.PHONY: model-check cases
+model-check:
+	$(PYTHON) model/fitter_model.py selftest
+	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) model/solver_program.py --check
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# ===============================================================
+# Benches
+# ===============================================================
+SOLVER_BENCH := rtl/fitter_pkg.sv rtl/solver_program_pkg.sv rtl/fp32_leading_zeros.sv \
+                rtl/fp32_fma.sv rtl/fp32_recip.sv rtl/fp32_max.sv rtl/solver_regfile.sv \
+                rtl/solver_rom.sv rtl/solver_core.sv rtl/solver.sv rtl/clock_gate.sv \
+                tb/models/sg13g2_slgcp_1.sv tb/solver_tb.sv
+
+.PHONY: solver-bench
+solver-bench:
+	mkdir -p $(CHECKS)
+	$(SIM_RUN) $(SOLVER_BENCH) --top solver_tb --seed 1 --threads 2 | tee $(CHECKS)/solver_bench.log
+	tail -1 $(CHECKS)/solver_bench.log | grep -qx "BENCH PASS"
+
+# Lock, design files and every bench run of both levels
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/fitter.toml --only lock,design,bench --out build/signoff/fitter.bench
+	$(SIGNOFF) run signoff/fitter_lane.toml --only lock,design,bench --out build/signoff/fitter_lane.bench
+
+# ===============================================================
+# Sign-off
+# ===============================================================
+.PHONY: signoff
+signoff:
+	$(SIGNOFF) run signoff/fitter_lane.toml
+	$(SIGNOFF) run signoff/fitter.toml
