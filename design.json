@@ -92,7 +92,8 @@
   "model": "model/fitter_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "fitter_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
