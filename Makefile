@@ -12,7 +12,7 @@ CHECKS  := build/checks
 # ===============================================================
 # The test command of the README. It stops at the first failure.
 .PHONY: test
-test: lock model-check solver-bench bench early check-floorplan
+test: lock model-check solver-bench xcheck bench early check-floorplan
 
 .PHONY: lock
 lock:
@@ -44,6 +44,16 @@ solver-bench:
 	mkdir -p $(CHECKS)
 	$(SIM_RUN) $(SOLVER_BENCH) --top solver_tb --seed 1 --threads 2 | tee $(CHECKS)/solver_bench.log
 	tail -1 $(CHECKS)/solver_bench.log | grep -qx "BENCH PASS"
+
+# Four-state run: no control output unknown after reset
+SRAM_MODELS := $(foreach sram,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(CHECKS)
+	$(SIM_RUN) +define+FUNCTIONAL $(TOP_RTL) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv tb/reset_xcheck_tb.sv \
+	    --top reset_xcheck_tb --seed 1 --threads 2 | tee $(CHECKS)/xcheck.log
+	tail -1 $(CHECKS)/xcheck.log | grep -qx "BENCH PASS"
 
 # Lock, design files and every bench run of both levels
 .PHONY: bench
