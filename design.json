@@ -85,7 +85,9 @@
       "+test=numeric",
       "+test=framing",
       "+test=clamp",
-      "+test=stalls +seed=5"
+      "+test=stalls +seed=5",
+      "+test=extreme",
+      "+test=release"
     ]
   },
   "spec": "doc/specification.rst",

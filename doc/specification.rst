@@ -38,7 +38,8 @@ lane control     fitter_lane  slot commands, histogram and response write paths,
                               parameter registers, curve buffer choice, BIST access to the
                               lane's six SRAMs
 ingest           fitter       AXI4-Stream slave, lane and slot choice, framing, time stamp
-solver           fitter       two FP32 cores, each solving one damped 5 x 5 system at a time
+solver           fitter       FP32 cores (one at two lanes, two from three lanes on), each
+                              solving one damped 5 x 5 system at a time
 sequencer        fitter       slot grid of every lane, trial decisions, damping, counts, the
                               sums store and the state of every pixel in fit
 result output    fitter       release entries, release timing, two-beat AXI4-Stream master
@@ -70,9 +71,11 @@ word's arrival at the top.
 
 The slot grid of lane l is offset by floor(700 l / LANES) cycles from that of
 lane 0 (0, 233 and 466 at three lanes, 0, 175, 350 and 525 at four). The
-solver therefore receives one request every 700/LANES cycles or more (175 at
-four lanes, 140 at five). Each of its two cores must finish a request within
-twice that spacing, 280 cycles at five lanes, so that a core is always free.
+solver therefore receives one request every 700/LANES cycles or more (350 at
+two lanes, 175 at four, 140 at five). A core is busy for 243 cycles after a
+request. One core therefore serves two lanes, and from three lanes on the
+solver holds two cores, each of which must finish within twice the request
+spacing (280 cycles at five lanes), so that a core is always free.
 
 3.2 Fit Start and Release
 -------------------------
@@ -554,6 +557,11 @@ numeric         all-zero histogram, equal decay seeds, saturated histogram,
                 largest damping step, amplitude clamped at zero
 framing         hist_tlast at beat 64 and at beat 130
 clamp           final decay factors on a clamp bound, CLAMPED counter
+extreme         extreme seeds, an offset above B_MAX, residuals near the clamp
+                bound, all-zero, saturated and random histograms
+release         every result one cycle late after random pauses, second beats
+                held to the next release
+stalls          random input gaps and result backpressure outside releases
 ==============  ==============================================================
 
 The workload run prints the figures lanes, pixel_cycles (mean cycles between

@@ -199,6 +199,41 @@ def clamp_case():
     return case
 
 
+def clamp_edge_histogram(histogram, config, offset):
+    """Counts that put the first trial's residual offset above -2^23 wherever a count can."""
+    seeds = config.seeds()
+    y1, _ = model.generate(RESPONSE, seeds.d1)
+    y2, _ = model.generate(RESPONSE, seeds.d2)
+    placed = list(histogram)
+    for n in range(model.BINS):
+        sixteenths = ((seeds.a1 * y1[n]) >> 16) + ((seeds.a2 * y2[n]) >> 16) + seeds.b
+        count = (sixteenths - (1 << 23) + offset + 15) >> 4
+        if 0 <= count < 1 << 16:
+            placed[n] = count
+    return placed
+
+
+def extreme_case():
+    # Seeds at the top of A1 and A2 and near the top of D1 and D2 put the
+    # first trial's model just above 2^23 + 16 h, in reach of the residual
+    # clamp. Offsets of 48 to 124 sixteenths place it in the last 128 codes.
+    rng = random.Random(11)
+    config = model.FitConfig(seed_a1=0x3FFFFF, seed_d1=0xFFF0, seed_a2=0x3FFFFF, seed_d2=0xFFF0,
+                             seed_b=0x47008, b_max=16 * 40, l_init=-6)
+    case = Case("extreme", config)
+    truth = Truth(20000, 6.0, 10000, 40.0, 100.0, "offset above B_MAX")
+    case.add_pixel(truth.histogram(rng), truth, truth.note)
+    for index in range(6):
+        truth = random_truth(rng)
+        offset = (48, 88, 124)[index % 3]
+        histogram = clamp_edge_histogram(truth.histogram(rng), config, offset)
+        case.add_pixel(histogram, truth, "first residual at -2^23 + %d" % offset)
+    case.add_pixel([0] * model.BINS, note="all-zero histogram")
+    case.add_pixel([65535] * model.BINS, note="saturated histogram")
+    case.add_pixel([rng.randrange(1 << 16) for _ in range(model.BINS)], note="uniform random counts")
+    return case
+
+
 # ---------------------------------------------------------------
 # Solver requests
 # ---------------------------------------------------------------
@@ -465,19 +500,20 @@ def main():
                         help="compare with the files in the output directory instead of writing")
     arguments = parser.parse_args()
 
-    cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case()]
+    cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case(), extreme_case()]
     files = {}
     for case in cases:
         case.run()
         for name, text in case_files(case).items():
             files[os.path.join(case.name, name)] = text
-    requests = solver_cases(cases)
+    requests = solver_cases(cases[:5])
     for name, text in solver_files(requests).items():
         files[os.path.join("solver", name)] = text
 
     for case in cases:
         print_pixels(case)
     print_numeric(cases[1])
+    print_numeric(cases[5])
     print_solver(requests)
     print()
 

@@ -283,7 +283,9 @@ module fitter
   // ===============================================================
   // Solver
   // ===============================================================
-  solver u_solver (
+  solver #(
+    .LANES (LANES)
+  ) u_solver (
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),

@@ -1,9 +1,12 @@
 // ---------------------------------------------------------------
-// solver.sv : two FP32 solver cores, dispatch and answer clamp
+// solver.sv : FP32 solver cores, dispatch and answer clamp
 // ---------------------------------------------------------------
 
 module solver
   import fitter_pkg::*;
+#(
+  parameter int LANES = 2
+)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +28,10 @@ module solver
   output logic        ans_fail
 );
 
-  localparam int CORES = 2;
+  // A core is busy for 243 cycles after its request, and requests come
+  // floor(700 / LANES) cycles apart or more. Two lanes leave 350 cycles,
+  // so one core serves them; from three lanes on a second core is needed.
+  localparam int CORES = (LANES > 2) ? 2 : 1;
 
   // ===============================================================
   // Cores
@@ -41,7 +47,10 @@ module solver
 
   // A request goes to core 0 when it is free, otherwise to core 1.
   assign core_start[0] = solve_start && !core_busy[0];
-  assign core_start[1] = solve_start && core_busy[0] && !core_busy[1];
+
+  if (CORES > 1) begin : g_second
+    assign core_start[1] = solve_start && core_busy[0] && !core_busy[1];
+  end
 
   for (genvar core = 0; core < CORES; core++) begin : g_core
     solver_core u_core (
@@ -82,7 +91,11 @@ module solver
   logic [3:0]  held_tag;
   logic        from_core_1;
 
-  assign from_core_1 = core_answer_valid[1];
+  if (CORES > 1) begin : g_select
+    assign from_core_1 = core_answer_valid[1];
+  end else begin : g_single
+    assign from_core_1 = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,11 +106,11 @@ module solver
   end
 
   always_ff @(posedge clk) begin
-    held_index    <= from_core_1 ? core_answer_index[1]    : core_answer_index[0];
-    held_value    <= from_core_1 ? core_answer_value[1]    : core_answer_value[0];
-    held_accepted <= from_core_1 ? core_answer_accepted[1] : core_answer_accepted[0];
-    held_fail     <= from_core_1 ? core_answer_fail[1]     : core_answer_fail[0];
-    held_tag      <= from_core_1 ? core_answer_tag[1]      : core_answer_tag[0];
+    held_index    <= from_core_1 ? core_answer_index[CORES-1]    : core_answer_index[0];
+    held_value    <= from_core_1 ? core_answer_value[CORES-1]    : core_answer_value[0];
+    held_accepted <= from_core_1 ? core_answer_accepted[CORES-1] : core_answer_accepted[0];
+    held_fail     <= from_core_1 ? core_answer_fail[CORES-1]     : core_answer_fail[0];
+    held_tag      <= from_core_1 ? core_answer_tag[CORES-1]      : core_answer_tag[0];
   end
 
   // ===============================================================
@@ -159,6 +172,6 @@ module solver
 
   // one answer at a time
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(&core_answer_valid));
+    (CORES == 1) || !(&core_answer_valid));
 
 endmodule

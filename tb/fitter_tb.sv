@@ -24,6 +24,8 @@ module fitter_tb;
   localparam int MAX_PIXELS     = 256;
   localparam int MAX_CONFIG     = 64;
   localparam int MAX_FAILURES   = 10;
+  localparam int HOLD_LIMIT     = 8000;
+  localparam int RELEASE_PIXELS = 32;
 
   // Outputs registered after a port register may follow an input one or
   // two cycles late, so reset and blocking rules are judged two edges on.
@@ -560,13 +562,34 @@ module fitter_tb;
   int       pending_count = 0;
 
   bit     sink_stalls   = 1'b0;
+  bit     sink_pattern  = 1'b0;
   longint sink_low_from = NEVER;
   longint sink_low_to   = NEVER;
 
   // Random stalls keep res_tready high in every release cycle.
   always @(posedge clk) begin
-    bit ready;
+    bit     ready;
+    bit     second_next;
+    longint next_release;
     ready = 1'b1;
+
+    // release pattern
+    // Every first beat is refused in its release cycle, so every result is
+    // late by one cycle. Every second beat is held until the cycle before
+    // the next release, so that the port frees as the next beat is loaded.
+    if (sink_pattern) begin
+      second_next  = res_tvalid === 1'b1 && (res_tlast === 1'b1 ? res_tready !== 1'b1 : res_tready === 1'b1);
+      next_release = NEVER;
+      for (int i = 0; i < pending.size() && next_release == NEVER; i++)
+        if (pending[i].stamp + LATENCY > cycle)
+          next_release = pending[i].stamp + LATENCY;
+      if (second_next && next_release - (cycle + 1) > 1 && next_release - (cycle + 1) <= HOLD_LIMIT)
+        ready = 1'b0;
+      for (int i = 0; i < pending.size() && i < 2; i++)
+        if (pending[i].stamp + LATENCY == cycle + 1)
+          ready = 1'b0;
+    end
+
     if (sink_stalls) begin
       sink_random = xorshift(sink_random);
       ready = sink_random[2:0] > 3'd2;
@@ -608,6 +631,9 @@ module fitter_tb;
   int           throughput_count = 0;
   longint       latency_min      = NEVER;
   longint       latency_max      = 0;
+  int           loads_on_free    = 0;
+  int           close_releases   = 0;
+  longint       last_release     = -NEVER;
 
   typedef struct packed {
     longint      due;
@@ -694,6 +720,11 @@ module fitter_tb;
       last_ontime_edge = cycle;
     end
     last_was_ontime = !current_late;
+    if (release_edge == last_beat1_edge + 1)
+      loads_on_free++;
+    if (release_edge - last_release <= HOLD_LIMIT)
+      close_releases++;
+    last_release = release_edge;
     if (first_result_edge < 0)
       first_result_edge = cycle;
     last_result_edge = cycle;
@@ -1910,7 +1941,7 @@ module fitter_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Tests: numeric, framing, clamp, stalls
+  // Tests: numeric, framing, clamp, extreme, stalls
   // ---------------------------------------------------------------
 
   task automatic test_case_run(input bit follow);
@@ -1922,6 +1953,15 @@ module fitter_tb;
       fail($sformatf("%0d results for %0d pixels", model_results, pixel_count));
   endtask
 
+  function automatic bit offset_on_bound();
+    logic [19:0] b_max;
+    b_max = config_model[config_index(REG_B_MAX)][19:0];
+    for (int i = 0; i < pixel_count; i++)
+      if (expected_words[i][99:80] == b_max)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_stalls();
     source_gaps = 1'b1;
     sink_stalls = 1'b1;
@@ -1931,6 +1971,40 @@ module fitter_tb;
     check_counters("after stalls");
     if (late_seen != 0)
       fail($sformatf("%0d results late although res_tready was high at every release", late_seen));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: release
+  // ---------------------------------------------------------------
+
+  task automatic test_release();
+    int count;
+
+    count = pixel_count < RELEASE_PIXELS ? pixel_count : RELEASE_PIXELS;
+    if (count < RELEASE_PIXELS)
+      fail($sformatf("case %s has %0d pixels, release needs %0d", case_name, count, RELEASE_PIXELS));
+    sink_pattern = 1'b1;
+    start_case(1'b0, 1'b0);
+
+    // pixels one at a time after random pauses, so that release cycles
+    // fall at scattered counts
+    for (int pixel = 0; pixel < count; pixel++) begin
+      @(posedge clk);
+      send_pixels(pixel, 1);
+      wait_source_done(LATENCY);
+      source_random = xorshift(source_random);
+      repeat (source_random[12:0]) @(posedge clk);
+    end
+    wait_results(LATENCY + 20000);
+    wait_idle("after the release pattern");
+    check_counters("after the release pattern");
+    if (model_results != count)
+      fail($sformatf("%0d results for %0d pixels", model_results, count));
+    if (model_late != count)
+      fail($sformatf("%0d late results for %0d pixels", model_late, count));
+    if (loads_on_free != close_releases || close_releases < count / 2)
+      fail($sformatf("%0d releases in the cycle after a second beat, %0d within %0d cycles of the previous release",
+                     loads_on_free, close_releases, HOLD_LIMIT));
   endtask
 
   // ---------------------------------------------------------------
@@ -1983,12 +2057,22 @@ module fitter_tb;
 
   initial begin : run_cases
     wait (test_running);
-    if (test_name == "numeric" || test_name == "framing" || test_name == "clamp") begin
+    if (test_name == "numeric" || test_name == "framing" || test_name == "clamp" || test_name == "extreme") begin
       test_case_run(1'b1);
       if (test_name == "framing" && model_framing == 0)
         fail("framing case holds no framing error");
       if (test_name == "clamp" && model_clamped == 0)
         fail("clamp case holds no clamped result");
+      if (test_name == "extreme" && !offset_on_bound())
+        fail("extreme case holds no offset on B_MAX");
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_release
+    wait (test_running);
+    if (test_name == "release") begin
+      test_release();
       test_done = 1'b1;
     end
   end
@@ -2048,6 +2132,8 @@ module fitter_tb;
       "numeric":      first_case = "numeric";
       "framing":      first_case = "framing";
       "clamp":        first_case = "clamp";
+      "extreme":      first_case = "extreme";
+      "release":      begin first_case = "workload"; watchdog_limit = 400000; end
       "stalls":       first_case = "small";
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -43,7 +43,10 @@ module solver_tb
   logic [3:0]  ans_tag;
   logic        ans_fail;
 
-  solver u_solver (
+  // Requests come at the five-lane rate, which needs both cores
+  solver #(
+    .LANES (5)
+  ) u_solver (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_enable      (1'b0),
