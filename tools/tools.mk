@@ -27,6 +27,9 @@ export OPENROAD_EXE := $(PNR_EXE)
 # One session of the P&R tool on a script, for views and reports
 PNR_RUN := $(PNR_EXE) -no_init -exit
 
+# Hook after detailed routing, with the tool's own routed repair
+export PNR_POST_ROUTE_HOOK := $(abspath $(TOOLS_DIR))/hooks/post_route.tcl
+
 # ===============================================================
 # Simulation and equivalence
 # ===============================================================
