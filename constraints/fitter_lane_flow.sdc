@@ -49,5 +49,8 @@ set_output_delay {*}$core_arrival -min 0.0          [all_outputs]
 # SRAM BIST enable
 # ===============================================================
 # A_BIST_EN has no timing check in the SRAM Liberty, so its path would be
-# untimed. Bound it to keep the driving register next to the macro.
+# untimed. The wrapper holds every access off for a whole cycle before
+# and after the pin changes, so any bound under the period is safe. The
+# 2.0 ns bound, under a third of the period, keeps the driving register
+# beside the macro.
 set_max_delay 2.0 -ignore_clock_latency -to [get_pins -hierarchical */A_BIST_EN]

@@ -5,18 +5,31 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
-FLOW_THREADS ?= 3
-LANES        ?= 4
+FLOW_THREADS ?= 4
+LANES        ?= 2
 PYTHON       ?= python3
 
 # ===============================================================
 # Kit
 # ===============================================================
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF     := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STDCELL_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS        := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SLOW    := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Corner names of the standard cells and of the SRAMs
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_fast := fast_1p32V_m40C
+CELL_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_CORNER_typ  := typ_1p20V_25C
+
+# Layout and its timing use the platform's cell views, as sign-off does
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+              $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
 
 # Flops and clock gates come only from the RTL, and scan flops only from
 # the scan step after the floorplan
@@ -64,12 +77,15 @@ units: $(LANE_SYNTH) $(TOP_SYNTH)
 # ===============================================================
 # Outlines
 # ===============================================================
-# The lane is sized from its own area, and the die from the lanes outward
+# The lane is sized from its own area, and the die from the lanes
+# outward. The file is replaced only when an outline moves, so that a
+# new top netlist of the same size starts no layout again.
 OUTLINE := $(FLOW_BUILD)/outline.mk
 
-$(OUTLINE): $(LANE_SYNTH) $(TOP_SYNTH) flow/outline.py
+$(OUTLINE): $(LANE_SYNTH) $(TOP_SYNTH) flow/outline.py flow/netlist.py
 	$(PYTHON) flow/outline.py --lanes $(LANES) --lib $(STDCELL_SLOW) $(SRAM_SLOW) \
-	    --lane $(LANE_SYNTH) --top $(TOP_SYNTH) --output $@
+	    --lane $(LANE_SYNTH) --top $(TOP_SYNTH) --output $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ===============================================================
 # Layout
@@ -83,89 +99,137 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(FLOW_THREADS) LANES=$(LANES) \
                -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
+LANE_RESULTS  := $(call ORFS_RESULTS,fitter_lane)
+TOP_RESULTS   := $(call ORFS_RESULTS,fitter)
+LANE_VIEW_DIR := $(FLOW_BUILD)/fitter_lane/views
+LANE_VIEWS    := $(LANE_VIEW_DIR)/fitter_lane.lef
+
+# Scripts that only read a layout start nothing again
+REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
+                  flow/common/picture.tcl
+layout_inputs   = $(OUTLINE) constraints/$(1)_flow.sdc $(wildcard flow/$(1)/*) \
+                  $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/common/*.tcl))
+
 # Netlist and SDC handed to the stock flow. A new netlist, outline, SDC or
 # setting starts the layout again from the floorplan.
 define orfs_inputs
-$(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(2) $(OUTLINE) constraints/$(1)_flow.sdc $(wildcard flow/$(1)/*) $(wildcard flow/common/*)
+$(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(2) $(call layout_inputs,$(1))
 	mkdir -p $$(@D)
 	rm -f $$(@D)/[1-6]_*
-	cp $(2) $$@
+	cp $$< $$@
 	cp constraints/$(1)_flow.sdc $$(@D)/1_2_yosys.sdc
 endef
 $(eval $(call orfs_inputs,fitter_lane,$(LANE_SYNTH)))
-$(eval $(call orfs_inputs,fitter,$(TOP_SYNTH)))
+$(eval $(call orfs_inputs,fitter,$(TOP_SYNTH) $(LANE_VIEWS)))
 
-# Stages of each level: make lane-place, top-route and so on, or
-# lane-do-place to rerun one stage from the database saved before it
-lane-%: $(call ORFS_RESULTS,fitter_lane)/1_2_yosys.v
+# Stages of each level by the stock flow's names: make lane-place,
+# top-cts, lane-finish and so on. A stage's database is kept, and
+# lane-do-cts or the like runs one stage again from the one before.
+lane-%: $(LANE_RESULTS)/1_2_yosys.v
 	$(call ORFS_MAKE,fitter_lane) $*
 
-top-%: $(call ORFS_RESULTS,fitter)/1_2_yosys.v $(LANE_VIEWS)
+top-%: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
 	$(call ORFS_MAKE,fitter) $*
 
-# Placement ends with a round of timing repair on the placed cells
-PLACED := 3_6_place_repair_timing
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/1_2_yosys.v
+	$(call ORFS_MAKE,fitter_lane) finish
 
-$(call ORFS_RESULTS,fitter_lane)/%.odb: $(call ORFS_RESULTS,fitter_lane)/1_2_yosys.v
-	$(call ORFS_MAKE,fitter_lane) $*
+$(LANE_RESULTS)/%.odb: $(LANE_RESULTS)/1_2_yosys.v
+	$(call ORFS_MAKE,fitter_lane) $@
 
-$(call ORFS_RESULTS,fitter)/%.odb: $(call ORFS_RESULTS,fitter)/1_2_yosys.v $(LANE_VIEWS)
-	$(call ORFS_MAKE,fitter) $*
+$(TOP_RESULTS)/%.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
+	$(call ORFS_MAKE,fitter) $@
 
-.PHONY: placed
-placed: $(call ORFS_RESULTS,fitter_lane)/$(PLACED).def $(call ORFS_RESULTS,fitter)/$(PLACED).def
+# ===============================================================
+# Lane views
+# ===============================================================
+# Abstract and timing views of the lane for the top, from its routed
+# layout, each corner in a session of its own
+LANE_VIEW_STAGE ?= 6_final
 
-# Lane views for the top, from the lane's latest layout, each corner in a
-# session of its own
-LANE_VIEW_DIR   := $(FLOW_BUILD)/fitter_lane/views
-LANE_VIEWS      := $(LANE_VIEW_DIR)/fitter_lane.lef
-LANE_VIEW_STAGE ?= $(PLACED)
-KIT_CORNER_slow := slow_1p08V_125C
-KIT_CORNER_fast := fast_1p32V_m40C
-KIT_CORNER_typ  := typ_1p20V_25C
-SRAM_CORNER_slow := slow_1p08V_125C
-SRAM_CORNER_fast := fast_1p32V_m55C
-SRAM_CORNER_typ  := typ_1p20V_25C
-
-view_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(KIT_CORNER_$(1)).lib \
-            $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
-
-$(LANE_VIEWS): $(call ORFS_RESULTS,fitter_lane)/$(LANE_VIEW_STAGE).odb flow/common/write_views.tcl
+$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/write_views.tcl
 	mkdir -p $(@D)
 	$(foreach corner,fast typ slow,\
-	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(@D) \
-	    VIEW_ODB=$< VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(@D) \
+	    VIEW_ODB=$< VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/common/write_views.tcl > $(@D)/views_$(corner).log 2>&1 || (tail $(@D)/views_$(corner).log; false);)
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 
-# Slack of a stage at the slow corner in functional mode, as
-# make timing-fitter_lane STAGE=3_place
+# ===============================================================
+# Reports
+# ===============================================================
+# Setup and hold of a stage at both corners in functional mode, as
+# make timing-fitter_lane STAGE=4_cts
 STAGE ?= 3_place
+lane_lib = $(if $(filter fitter,$(1)),$(LANE_VIEW_DIR)/fitter_lane_$(2).lib)
 
 timing-%:
-	VIEW_LIBS="$(call view_libs,slow) $(if $(filter fitter,$*),$(LANE_VIEW_DIR)/fitter_lane_slow.lib)" \
-	    STAGE_ODB=$(call ORFS_RESULTS,$*)/$(STAGE).odb STAGE_SDC=constraints/$*.sdc \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SLOW_LIBS="$(call corner_libs,slow) $(call lane_lib,$*,slow)" \
+	FAST_LIBS="$(call corner_libs,fast) $(call lane_lib,$*,fast)" \
+	    STAGE_ODB=$(call ORFS_RESULTS,$*)/$(STAGE).odb STAGE_SDC=constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/common/report_timing.tcl > $(call ORFS_RESULTS,$*)/$(STAGE).timing 2>&1 \
 	    || (tail $(call ORFS_RESULTS,$*)/$(STAGE).timing; false)
+	grep -E '^(slow|fast) |^tns|^Design area' $(call ORFS_RESULTS,$*)/$(STAGE).timing
 
-# DEF of a stage's database, for sign-off and the checks
+# DEF of a stage's database, for sign-off, the checks and the pictures
 %.def: %.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
+
+# Layout pictures from the open GUI: the lane as routed, the top as far
+# as its flow goes
+PICTURES      := $(FLOW_BUILD)/pictures
+PICTURE_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+TOP_PICTURE   ?= 6_final
+picture_run    = mkdir -p $(PICTURES) && PICTURE_DEF=$(1) PICTURE_PNG=$(PICTURES)/$(2).png \
+                 PICTURE_LEFS="$(PICTURE_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
+                 openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$(2).log 2>&1 \
+                 || (tail $(PICTURES)/$(2).log; false)
+
+$(PICTURES)/fitter_lane.png: $(LANE_RESULTS)/6_final.odb flow/common/picture.tcl
+	$(call picture_run,$(LANE_RESULTS)/6_final.def,fitter_lane,)
+
+$(PICTURES)/fitter.png: $(TOP_RESULTS)/$(TOP_PICTURE).odb flow/common/picture.tcl
+	$(call picture_run,$(TOP_RESULTS)/$(TOP_PICTURE).def,fitter,$(LANE_VIEWS))
+
+.PHONY: pictures
+pictures: $(PICTURES)/fitter_lane.png $(PICTURES)/fitter.png
 
 # ===============================================================
 # Checks
 # ===============================================================
-.PHONY: check-floorplan early
-check-floorplan: placed
-	$(PYTHON) scripts/check_floorplan.py --level fitter_lane --flow $(FLOW_BUILD) \
-	    --def $(call ORFS_RESULTS,fitter_lane)/$(PLACED).def
-	$(PYTHON) scripts/check_floorplan.py --level fitter --flow $(FLOW_BUILD) \
-	    --def $(call ORFS_RESULTS,fitter)/$(PLACED).def
+# Each level's placed layout, from the stock flow's own chain
+PLACED := 3_place
+
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top early early-lane early-top
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: $(LANE_RESULTS)/$(PLACED).def
+	$(PYTHON) scripts/check_floorplan.py --level fitter_lane --flow $(FLOW_BUILD) --def $<
+
+check-floorplan-top: $(TOP_RESULTS)/$(PLACED).def
+	$(PYTHON) scripts/check_floorplan.py --level fitter --flow $(FLOW_BUILD) --def $<
 
 # Early sign-off on each level's placed layout
-early: placed
-	signoff run signoff/fitter_lane.toml --early $(call ORFS_RESULTS,fitter_lane)/$(PLACED).def
-	signoff run signoff/fitter.toml --early $(call ORFS_RESULTS,fitter)/$(PLACED).def
+early: early-lane early-top
+
+early-lane: $(LANE_RESULTS)/$(PLACED).def
+	signoff run signoff/fitter_lane.toml --early $<
+
+early-top: $(TOP_RESULTS)/$(PLACED).def
+	signoff run signoff/fitter.toml --early $<
+
+# ===============================================================
+# Whole levels
+# ===============================================================
+# Each level to its GDS, the lane with its views for the top
+TOP_LAST_STAGE ?= finish
+
+.PHONY: flow-lane flow-top
+flow-lane: $(LANE_VIEWS)
+	$(call ORFS_MAKE,fitter_lane) finish
+
+flow-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
+	$(call ORFS_MAKE,fitter) $(TOP_LAST_STAGE)

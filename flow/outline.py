@@ -12,7 +12,8 @@ from netlist import Netlist, read_liberty
 # Floorplan rules
 # ===============================================================
 UTILIZATION  = 0.62     # cells and SRAMs over the core, both levels
-CHANNEL      = 15.12    # um, four rows, between lanes and beside the columns
+CHANNEL      = 15.12    # um, four rows, beside the columns
+LANE_CHANNEL = 30.24    # um, eight rows, between lanes, for the buffers of nets that cross the die
 SITE_WIDTH   = 0.48
 ROW_HEIGHT   = 3.78
 DIE_MARGIN   = 20.0     # um from the top's core to its die, at least
@@ -32,14 +33,14 @@ def margins(least):
     return snap(least, SITE_WIDTH), snap(least, ROW_HEIGHT)
 
 
-def solve_lane_height(lane_area, top_area, lanes):
+def solve_lane_height(lane_area, east_area, lanes):
     """Lane core height that gives a 2:1 die with the lanes stacked north to south."""
     lane_margin_x, lane_margin_y = margins(LANE_MARGIN)
     die_margin_x, die_margin_y = margins(DIE_MARGIN)
 
     def excess(height):
-        stack = lanes * (height + 2 * lane_margin_y) + (lanes - 1) * CHANNEL
-        core_width = top_area / stack + 2 * CHANNEL + lane_area / height + 2 * lane_margin_x
+        stack = lanes * (height + 2 * lane_margin_y) + (lanes - 1) * LANE_CHANNEL
+        core_width = east_area / stack + WEST_COLUMN + 2 * CHANNEL + lane_area / height + 2 * lane_margin_x
         return core_width + 2 * die_margin_x - 2 * (stack + 2 * die_margin_y)
 
     low, high = 2 * SRAM_HEIGHT + LANE_CENTRE, 2000.0
@@ -71,10 +72,12 @@ def main():
         return 1
 
     # Lane: cells with scan flops, and SRAMs, at the utilization, as a
-    # horizontal band
+    # horizontal band. The east column holds every unit of the top but the
+    # ingest at the same utilization.
     lane_core_area = (lane.scan_area + lane.macro_area) / UTILIZATION
     top_core_area = top.scan_area / UTILIZATION
-    lane_core_height = snap(solve_lane_height(lane_core_area, top_core_area, args.lanes), ROW_HEIGHT)
+    east_core_area = (top.scan_area - ingest.scan_area) / UTILIZATION
+    lane_core_height = snap(solve_lane_height(lane_core_area, east_core_area, args.lanes), ROW_HEIGHT)
     lane_core_width = snap(lane_core_area / lane_core_height, SITE_WIDTH)
     lane_margin_x, lane_margin_y = margins(LANE_MARGIN)
     lane_width = lane_core_width + 2 * lane_margin_x
@@ -82,11 +85,11 @@ def main():
 
     # Top: lanes stacked with channels, columns west and east
     die_margin_x, die_margin_y = margins(DIE_MARGIN)
-    stack = args.lanes * lane_height + (args.lanes - 1) * CHANNEL
+    stack = args.lanes * lane_height + (args.lanes - 1) * LANE_CHANNEL
     core_height = snap(stack, ROW_HEIGHT)
     die_height = core_height + 2 * die_margin_y
     west = snap(max(WEST_COLUMN, ingest.scan_area / UTILIZATION / core_height), SITE_WIDTH)
-    east = snap(top_core_area / core_height - west, SITE_WIDTH)
+    east = snap(east_core_area / core_height, SITE_WIDTH)
 
     # The east column takes what the 2:1 die leaves over
     die_width = snap(2 * die_height, SITE_WIDTH)
@@ -104,6 +107,7 @@ def main():
         ('TOP_WEST_COLUMN', f'{west:.2f}'),
         ('TOP_EAST_COLUMN', f'{east:.2f}'),
         ('TOP_CHANNEL',     f'{CHANNEL:.2f}'),
+        ('TOP_LANE_CHANNEL', f'{LANE_CHANNEL:.2f}'),
     ]
     print(f'lane   {lane_width:8.2f} x {lane_height:7.2f} um  '
           f'({lane.scan_area / 1e6:.3f} mm2 cells with scan, {lane.macro_area / 1e6:.3f} mm2 SRAM)')

@@ -82,6 +82,7 @@ class Def:
         self.read_components(self.section(content, 'COMPONENTS'))
         self.read_pins(self.section(content, 'PINS'))
         self.read_nets(self.section(content, 'NETS'))
+        self.read_special_nets(self.section(content, 'SPECIALNETS'))
 
     @staticmethod
     def section(content, name):
@@ -127,6 +128,27 @@ class Def:
             self.nets[unescape(name)] = dict(connections=connections, layers=layers)
 
 
+    def read_special_nets(self, text):
+        """Straight stripes of each supply net as (layer, left, bottom, right, top) in um."""
+        self.stripes = {}
+        for entry in text.split(';'):
+            match = re.match(r'\s*-\s+(\S+)(.*)', entry, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            stripes = self.stripes.setdefault(name, [])
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r'(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?'
+                    r'\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)', rest):
+                x1, y1 = int(x1), int(y1)
+                x2 = x1 if x2 == '*' else int(x2)
+                y2 = y1 if y2 == '*' else int(y2)
+                half = int(width) / 2
+                box = (min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
+                       max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))
+                stripes.append((layer,) + tuple(value / self.units for value in box))
+
+
 def unescape(name):
     return name.replace('\\', '')
 
@@ -147,12 +169,6 @@ def flow_setting(config, name):
     with open(config) as text:
         match = re.search(rf'^export\s+{name}\s*=\s*(.*)$', text.read(), re.M)
     return match.group(1).strip() if match else None
-
-
-def tcl_setting(path, name):
-    with open(path) as text:
-        match = re.search(rf'^set\s+{name}\s+(\S+)', text.read(), re.M)
-    return float(match.group(1)) if match else None
 
 
 def core_box(layout):
@@ -205,7 +221,7 @@ def check_placed(report, layout):
                  + (f', such as {unplaced[0]}' if unplaced else ''))
 
 
-def check_keepouts(report, layout, sizes, macros, keepout):
+def check_keepouts(report, layout, sizes, macros, keepout_x, keepout_y):
     offenders = []
     for name, component in layout.components.items():
         if name in macros or component['status'] == 'UNPLACED':
@@ -213,11 +229,12 @@ def check_keepouts(report, layout, sizes, macros, keepout):
         left, bottom, right, top = box_of(component, sizes)
         for macro_name, macro in macros.items():
             m_left, m_bottom, m_right, m_top = macro
-            if (left < m_right + keepout - 1e-3 and right > m_left - keepout + 1e-3
-                    and bottom < m_top + keepout - 1e-3 and top > m_bottom - keepout + 1e-3):
+            if (left < m_right + keepout_x - 1e-3 and right > m_left - keepout_x + 1e-3
+                    and bottom < m_top + keepout_y - 1e-3 and top > m_bottom - keepout_y + 1e-3):
                 offenders.append((name, macro_name))
                 break
-    report.check(not offenders, 'keep-outs', f'{len(offenders)} cells within {keepout} um of a macro'
+    report.check(not offenders, 'keep-outs',
+                 f'{len(offenders)} cells within {keepout_x} um across or {keepout_y} um up of a macro'
                  + (f', such as {offenders[0][0]} at {offenders[0][1]}' if offenders else ''))
 
 
@@ -290,6 +307,43 @@ def check_top_macros(report, layout, sizes):
     report.check(width * height < DIE_LIMIT, 'die area', f'{width * height / 1e6:.3f} mm2')
 
 
+def read_supply_pins(path, layer):
+    """Full-height supply pin shapes of the lane abstract: [(net, left, bottom, right, top)]."""
+    pins, net, height, current = [], None, None, None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ['SIZE']:
+                height = float(words[3])
+            elif words[:1] == ['PIN']:
+                net = words[1] if words[1] in ('VDD', 'VSS') else None
+            elif words[:1] == ['LAYER']:
+                current = words[1]
+            elif words[:1] == ['RECT'] and net and current == layer:
+                left, bottom, right, top = map(float, words[1:5])
+                if abs(top - bottom - height) < 1e-3:
+                    pins.append((net, left, bottom, right, top))
+    return pins
+
+
+def check_lane_supplies(report, layout, lane_lef):
+    """Every TopMetal1 supply pin of every lane lies under a top strap of its net."""
+    pins = read_supply_pins(lane_lef, 'TopMetal1')
+    lanes = [component for component in layout.components.values() if component['master'] == 'fitter_lane']
+    bare = []
+    for lane in lanes:
+        for net, left, bottom, right, top in pins:
+            box = (lane['x'] + left, lane['y'] + bottom, lane['x'] + right, lane['y'] + top)
+            covered = any(layer == 'TopMetal1' and s_left <= box[0] + 1e-3 and s_right >= box[2] - 1e-3
+                          and s_bottom <= box[1] + 1e-3 and s_top >= box[3] - 1e-3
+                          for layer, s_left, s_bottom, s_right, s_top in layout.stripes.get(net, []))
+            if not covered:
+                bare.append(f'{net} at x {box[0]:.2f}')
+    report.check(pins and lanes and not bare, 'lane supply pins',
+                 f'{len(pins) * len(lanes)} TopMetal1 pins, {len(bare)} not under a top strap'
+                 + (f', such as {bare[0]}' if bare else ''))
+
+
 def check_chains(report, level, layout):
     flops = {name for name, component in layout.components.items() if component['master'].startswith('sg13g2_sdf')}
     plain = [name for name, component in layout.components.items()
@@ -325,13 +379,13 @@ def main():
     args = parser.parse_args()
 
     config = os.path.join(PROJECT, 'flow', args.level, 'config.mk')
-    keepout = tcl_setting(os.path.join(PROJECT, 'flow', 'common', 'rows.tcl'), 'macro_keepout')
     synthesized = os.path.join(args.flow, args.level, 'synth', f'{args.level}.v')
     libraries = [os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib')] + \
         sorted(glob.glob(os.path.join(KIT, 'sg13g2_sram', 'lib', 'RM_IHPSG13_1P_256x*_c2_bm_bist_slow_1p08V_125C.lib')))
+    lane_lef = os.path.join(args.flow, 'fitter_lane', 'views', 'fitter_lane.lef')
     lefs = [os.path.join(KIT, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')] + \
         sorted(glob.glob(os.path.join(KIT, 'sg13g2_sram', 'lef', 'RM_IHPSG13_1P_256x*_c2_bm_bist.lef'))) + \
-        glob.glob(os.path.join(args.flow, 'fitter_lane', 'views', 'fitter_lane.lef'))
+        glob.glob(lane_lef)
 
     print(f'{args.level}: {args.def_file}')
     report = Report()
@@ -341,21 +395,23 @@ def main():
         missing = {component['master'] for component in layout.components.values()} - set(sizes)
         if missing:
             raise ValueError(f'no LEF size for {", ".join(sorted(missing))}')
-        if keepout is None:
-            raise ValueError('flow/common/rows.tcl sets no macro_keepout')
+        keepout_x, keepout_y = flow_setting(config, 'MACRO_KEEPOUT_X'), flow_setting(config, 'MACRO_KEEPOUT_Y')
+        if keepout_x is None or keepout_y is None:
+            raise ValueError(f'{config} sets no MACRO_KEEPOUT_X or MACRO_KEEPOUT_Y')
         core = core_box(layout)
         macros = {name: box_of(component, sizes) for name, component in layout.components.items()
                   if component['master'].startswith('RM_IHPSG13') or component['master'] == 'fitter_lane'}
 
         check_placed(report, layout)
         check_utilization(report, args.level, layout, sizes, synthesized, libraries, core)
-        check_keepouts(report, layout, sizes, macros, keepout)
+        check_keepouts(report, layout, sizes, macros, float(keepout_x), float(keepout_y))
         check_pin_sides(report, layout, LANE_EDGES if args.level == 'fitter_lane' else TOP_EDGES)
         check_layers(report, layout, config)
         if args.level == 'fitter_lane':
             check_lane_macros(report, layout, sizes, core)
         else:
             check_top_macros(report, layout, sizes)
+            check_lane_supplies(report, layout, lane_lef)
         if args.chains:
             check_chains(report, args.level, layout)
     except (OSError, ValueError, KeyError, StopIteration) as error:

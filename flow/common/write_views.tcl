@@ -17,25 +17,67 @@ regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set undriven [open $::env(VIEW_DIR)/$::env(VIEW_NAME)_views.sdc w]
 puts $undriven $constraints
 close $undriven
+
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_DIR)/$::env(VIEW_NAME)_views.sdc
+set_propagated_clock [all_clocks]
 
+# ===============================================================
+# Parasitics
+# ===============================================================
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_clock_latency -source 0 [all_clocks]
+if {[regexp {^[56]_} [file tail $::env(VIEW_ODB)]]} {
+    set spef $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
-estimate_parasitics -placement
-write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+# ===============================================================
+# Timing view
+# ===============================================================
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
+    $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
 
-# The block uses TopMetal1 only for its supply pins, and the top lays its
-# own straps exactly on them. A TopMetal1 obstruction would make those
-# straps shorts, so the view leaves TopMetal1 open.
-set view [open $::env(VIEW_DIR)/$::env(VIEW_NAME).lef]
-set abstract [read $view]
+# ===============================================================
+# Abstract
+# ===============================================================
+set lef $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The abstract blocks TopMetal1 over the whole block, although the block
+# has nothing on it but its supply straps, which are its pins (signals
+# end at Metal5). The top lays its own straps exactly on these, and the
+# block-wide obstruction would turn them into shorts, so the TopMetal1
+# obstruction is taken out.
+set view [open $lef]
+set lines [split [read $view] \n]
 close $view
-set obstructions [string first "\n  OBS\n" $abstract]
-set head [string range $abstract 0 $obstructions-1]
-set tail [string range $abstract $obstructions end]
-regsub {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $tail "\n" tail
-set view [open $::env(VIEW_DIR)/$::env(VIEW_NAME).lef w]
-puts -nonewline $view $head$tail
+
+set kept {}
+set section {}
+set layer {}
+set removed 0
+foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+        OBS   { set section OBS }
+        LAYER { set layer [lindex $words 1] }
+        END   { set section {} }
+    }
+    if {$section eq "OBS" && $layer eq "TopMetal1" && [lindex $words 0] in {LAYER RECT POLYGON}} {
+        incr removed
+        continue
+    }
+    lappend kept $line
+}
+if {!$removed} {
+    error "write_views: the abstract has no TopMetal1 obstruction to take out"
+}
+
+set view [open $lef w]
+puts -nonewline $view [join $kept \n]
 close $view
+puts "write_views: $removed TopMetal1 obstruction lines taken out of $lef"

@@ -40,18 +40,37 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export MACRO_PLACE_HALO     = 6 6
 export TAPCELL_TCL          = $(COMMON_DIR)/rows.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LEVEL_DIR)/lane_straps.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
+
+# The lanes' north and south edges carry no pins, so the keep-out there
+# is half a row. That leaves six rows in the channel between lanes for
+# the clock and repair buffers of nets that cross the die.
+export MACRO_KEEPOUT_X      = 6.0
+export MACRO_KEEPOUT_Y      = 1.89
 
 # ===============================================================
 # Placement
 # ===============================================================
-export PLACE_DENSITY        = 0.65
-export TNS_END_PERCENT      = 100
+# The east column holds its own cells at about 62%. At a target just
+# above that, the placer spilled them into the ingest column, 2 mm from
+# the rest of their logic.
+export PLACE_DENSITY         = 0.72
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
 
 # ===============================================================
 # Clock tree and repair
 # ===============================================================
+# The kit's fanout limit of 8 binds the clock tree's leaves too
+export CTS_CLUSTER_SIZE       = 8
+
+# Sign-off's slow corner reads paths later than the flow's own
+# extraction, by 0.22 ns in the lane, so every repair keeps a quarter
+# nanosecond in hand
+export SETUP_SLACK_MARGIN     = 0.25
+
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
@@ -60,4 +79,6 @@ export LEVEL_SDC              = $(SDC_FILE)
 # ===============================================================
 # Route and finish
 # ===============================================================
+export POST_DETAIL_ROUTE_TCL = $(PNR_POST_ROUTE_HOOK)
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,7 +2,7 @@
 # macros.tcl : lanes stacked north to south between the columns
 # ---------------------------------------------------------------
 # Lane 0 is the northern one. The lanes sit east of the ingest column and
-# its channel, with one channel between neighbours.
+# its channel, with a wider channel between neighbours.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -10,6 +10,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top  [expr {[$core yMax] / double($dbu)}]
 set west      $::env(TOP_WEST_COLUMN)
 set channel   $::env(TOP_CHANNEL)
+set between   $::env(TOP_LANE_CHANNEL)
 
 set lanes {}
 foreach inst [$block getInsts] {
@@ -28,7 +29,7 @@ set lane_x [expr {$core_left + $west + $channel}]
 foreach entry [lsort -integer -index 0 $lanes] {
     lassign $entry index inst
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set lane_y [expr {$core_top - ($index + 1) * $height - $index * $channel}]
+    set lane_y [expr {$core_top - ($index + 1) * $height - $index * $between}]
     place_macro -macro_name [$inst getName] -location [list $lane_x $lane_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }

@@ -50,17 +50,23 @@ if {![llength $ground_straps]} {
     error "pdn: fitter_lane has no TopMetal1 ground strap"
 }
 set first_strap [lindex [lsort -integer $ground_straps] 0]
-set strap_centre [expr {([lindex [$lane getLocation] 0] + $first_strap) / double($dbu) + $strap_width / 2}]
+set strap_left [expr {([lindex [$lane getLocation] 0] + $first_strap) / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_offset [expr {fmod($strap_centre - $core_left, $strap_pitch)}]
+set strap_offset [expr {fmod($strap_left - $core_left, $strap_pitch) + $strap_width / 2}]
 
 # ===============================================================
 # Core grid
 # ===============================================================
+# The ring in the die margin ties the straps over the lanes to those of
+# the columns on Metal5, since the lanes fill the core from its south
+# edge to its north edge and leave no room inside for a tie.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
+
+add_pdn_ring -grid top -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 3.0
 
 add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
-    -starts_with GROUND -extend_to_boundary
+    -starts_with GROUND -extend_to_core_ring
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal5 TopMetal1}

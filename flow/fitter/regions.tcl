@@ -20,12 +20,12 @@ proc unit_cells {block pattern} {
     return $cells
 }
 
-proc make_region {block name box cells} {
+proc make_region {block name type box cells} {
     if {![llength $cells]} {
         error "regions: no cells for $name"
     }
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
+    $region setRegionType $type
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells {
@@ -44,9 +44,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Ingest column, full height
-set ingest_box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $west}] [$core yMax]]
-make_region $block ingest $ingest_box [unit_cells $block u_ingest/*]
+# Ingest column, full height and up to the lanes. It keeps the cells of
+# the east column out, since the placer would otherwise fill its free
+# rows with them and their nets would cross the whole die.
+set ingest_east [expr {[$core xMin] + $west + round($::env(TOP_CHANNEL) * $dbu)}]
+set ingest_box  [list [$core xMin] [$core yMin] $ingest_east [$core yMax]]
+make_region $block ingest INCLUSIVE $ingest_box [unit_cells $block u_ingest/*]
 
 # Control and BIST access under their pins, sized at 50% density
 set corner_cells [concat [unit_cells $block u_control/*] [unit_cells $block u_bist*/*]]
@@ -57,4 +60,21 @@ foreach inst $corner_cells {
 }
 set corner_height [expr {round($corner_area / 0.5 / $east)}]
 set corner_box [list [expr {[$core xMax] - $east}] [expr {[$core yMax] - $corner_height}] [$core xMax] [$core yMax]]
-make_region $block control $corner_box $corner_cells
+make_region $block control INCLUSIVE $corner_box $corner_cells
+
+# Channels between the lanes, open to buffers only. The clock and the nets
+# between the ingest and the east column cross the die there.
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+        lappend lanes [$inst getBBox]
+    }
+}
+set lanes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lanes]
+for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set below [lindex $lanes [expr {$index - 1}]]
+    set above [lindex $lanes $index]
+    set channel [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$above xMax] [$above yMin]]
+    $channel setSoft
+}
+puts "regions: [expr {[llength $lanes] - 1}] channels kept for buffers"

@@ -37,6 +37,8 @@ export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 6 6
 export TAPCELL_TCL         = $(COMMON_DIR)/rows.tcl
+export MACRO_KEEPOUT_X     = 6.0
+export MACRO_KEEPOUT_Y     = 6.0
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
@@ -50,6 +52,14 @@ export TNS_END_PERCENT     = 100
 # ===============================================================
 # Clock tree and repair
 # ===============================================================
+# The kit's fanout limit of 8 binds the clock tree's leaves too
+export CTS_CLUSTER_SIZE       = 8
+
+# Sign-off's slow corner, with its largest wire resistance, read a
+# multiplier path 0.22 ns later than the flow's own extraction, so every
+# repair keeps a quarter nanosecond in hand
+export SETUP_SLACK_MARGIN     = 0.25
+
 # Hold into the SRAM data pins needs margin at both corners
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -59,5 +69,7 @@ export LEVEL_SDC              = $(SDC_FILE)
 # ===============================================================
 # Route and finish
 # ===============================================================
+export POST_DETAIL_ROUTE_TCL = $(PNR_POST_ROUTE_HOOK)
+
 # Decap cells break rule M1.b of the kit, so fill is plain fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
