@@ -234,6 +234,33 @@ def extreme_case():
     return case
 
 
+def singular_draw(rng):
+    """Configuration and histogram of a pixel whose two components share one decay factor."""
+    decay = rng.choice([0, rng.randint(0x8000, 0xFF00)])
+    config = model.FitConfig(seed_a1=rng.randint(16 * 100, 16 * 60000), seed_d1=decay,
+                             seed_a2=rng.randint(16 * 100, 16 * 60000), seed_d2=decay,
+                             seed_b=rng.randint(0, 16 * 50), d_min=decay, d_max=decay,
+                             l_init=rng.randint(-64, -20), l_min=-64, l_max=63,
+                             l_up=rng.randint(0, 4), l_down=rng.randint(0, 4),
+                             damp_floor=rng.choice([0, model.fp32_power_of_two(rng.randint(-20, 40))]))
+    truth = random_truth(rng)
+    return config, truth, truth.histogram(rng)
+
+
+def singular_case():
+    # D_MIN = D_MAX holds both decay factors on one value, so the columns of
+    # A1 and A2 are equal and the system is singular but for its damping.
+    # Draw 143 of this generator leaves a forward substitution whose exact
+    # result lies within 2^11 of the last place of its product, so that the
+    # lowest group of the normalization's leading zero count decides it.
+    rng = random.Random(5000)
+    for _ in range(143):
+        config, truth, histogram = singular_draw(rng)
+    case = Case("singular", config)
+    case.add_pixel(histogram, truth, "forward substitution cancels")
+    return case
+
+
 # ---------------------------------------------------------------
 # Solver requests
 # ---------------------------------------------------------------
@@ -500,7 +527,8 @@ def main():
                         help="compare with the files in the output directory instead of writing")
     arguments = parser.parse_args()
 
-    cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case(), extreme_case()]
+    cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case(), extreme_case(),
+             singular_case()]
     files = {}
     for case in cases:
         case.run()
@@ -514,6 +542,7 @@ def main():
         print_pixels(case)
     print_numeric(cases[1])
     print_numeric(cases[5])
+    print_numeric(cases[6])
     print_solver(requests)
     print()
 

@@ -101,3 +101,72 @@ of queue entry and count bit with a single value, so a stuck bit in the due
 test of one entry can escape another draw. The extreme case reaches the last
 128 codes above the residual clamp only in the first trial, and the fit
 forgets most of that trial, so only two of its six such pixels show mutant 25.
+
+4 Second Round
+==============
+
+The solver was then reduced to one core at LANES = 2. That changed the text of
+the RTL, so the check drew new mutants. The testbench then caught 24 of the 30
+drawn over all modules. The extreme run now also loads the singular case after
+the extreme case, with its own configuration, and the check was repeated on
+the same draw. Its figures are given below.
+
+==============  ========  ========  ===========
+Draw            Before    After     Bar
+==============  ========  ========  ===========
+all modules     24 of 30  25 of 30  26 of 30
+control logic   19 of 20  19 of 20  14 of 20
+==============  ========  ========  ===========
+
+The bar of the draw over all modules is still not met. Five of the six
+survivors can change no output in functional operation, for the reasons given
+below, so 25 of 30 is the most that this draw allows. The twelve runs take
+about 11 s together. The one survivor of the control draw (106, in the
+slot commands of lane_scheduler.sv) was again not examined, because that
+bar is met.
+
+5 Survivors of the Second Round
+===============================
+
+The six survivors of the second round's first check are listed below, with the
+run that now catches each one or the reason that no run can.
+
+===  =============================================  ===============================================
+No.  Mutant                                         Run or reason
+===  =============================================  ===============================================
+1    accumulator_control.sv:125, odd_enable of      None, as for mutant 1 of the first round.
+     lane 1 without reset
+4    fp32_fma.sv:98, inf_sign_m stuck at 1          None, as for mutant 8 of the first round, now
+                                                    in the single core.
+13   sequencer.sv:383, bit 27 of lane 0's word      None, as for mutant 14 of the first round.
+     stuck at 0 where it is merged with lane 1's
+20   fp32_leading_zeros.sv:35, group 1 of level 5   extreme, singular case. A forward substitution
+     takes the wrong half in the FMA's leading      of one solve has an exact result below 2^11
+     zero count                                     units of its product's last place, so its
+                                                    leading one lies in that group. The mutant
+                                                    counts 80 zeros, flushes the result to zero,
+                                                    and the pixel ends with A1 = 554448,
+                                                    A2 = 328732 and B = 1742 for 554167, 335668
+                                                    and 1741.
+28   fitter_lane.sv:101, test_mode stuck at 0 in    None, as for mutant 29 of the first round.
+     the clock gate test enable of lane 1's even
+     sums
+29   fp32_recip.sv:69, bit 2 of the exponent        None. The mutant returns zero for a pivot from
+     inverted in the test for an infinite pivot     2^124 to 2^125. Every undamped diagonal element
+                                                    is below 2^44 (an amplitude below 2^18 squared
+                                                    times a sum below 256), so at L <= 63 a pivot
+                                                    reaches 2^124 only through DAMP_FLOOR, with
+                                                    F >= 2^61 above every diagonal element. Every
+                                                    pivot is then 2^L F, every step is below 2^-79
+                                                    and rounds away in every new parameter, and the
+                                                    mutant's zero step gives the same parameters. A
+                                                    trial case with F = 1.5 * 2^61 at L = 63 passed
+                                                    on the mutant.
+===  =============================================  ===============================================
+
+The singular pixel was found by running the reference model over
+equal-component configurations and flagging every fused multiply-add whose
+exact result lay below 2^11 units of its product's last place. Such
+operations are rare (seven in about 25,000 pixels), and one of them
+changed a result. The case holds exactly one, so a change of the model, its
+generator or the configuration can lose it without any check failing.

@@ -1962,6 +1962,22 @@ module fitter_tb;
     return 1'b0;
   endfunction
 
+  // A further case with its own configuration, written over the reset values.
+  task automatic test_second_case(input string name);
+    int first_results;
+
+    first_results = model_results;
+    load_case(name);
+    if (failures != 0)
+      return;
+    start_case(1'b1, 1'b0);
+    run_pixels(0, pixel_count, 1'b1);
+    wait_idle({"after case ", name});
+    check_counters({"after case ", name});
+    if (model_results != first_results + pixel_count)
+      fail($sformatf("%0d results for %0d pixels of case %s", model_results - first_results, pixel_count, name));
+  endtask
+
   task automatic test_stalls();
     source_gaps = 1'b1;
     sink_stalls = 1'b1;
@@ -2065,6 +2081,8 @@ module fitter_tb;
         fail("clamp case holds no clamped result");
       if (test_name == "extreme" && !offset_on_bound())
         fail("extreme case holds no offset on B_MAX");
+      if (test_name == "extreme" && failures == 0)
+        test_second_case("singular");
       test_done = 1'b1;
     end
   end
