@@ -12,7 +12,7 @@ CHECKS  := build/checks
 # ===============================================================
 # The test command of the README. It stops at the first failure.
 .PHONY: test
-test: lock model-check solver-bench xcheck bench early check-floorplan
+test: lock model-check solver-bench xcheck bench mutants early check-floorplan
 
 .PHONY: lock
 lock:
@@ -60,6 +60,13 @@ xcheck:
 bench:
 	$(SIGNOFF) run signoff/fitter.toml --only lock,design,bench --out build/signoff/fitter.bench
 	$(SIGNOFF) run signoff/fitter_lane.toml --only lock,design,bench --out build/signoff/fitter_lane.bench
+
+# Mutants of both levels, caught by the top's bench. Open misses stand in
+# signoff/pending, which keeps the verdict open rather than failed.
+.PHONY: mutants
+mutants:
+	$(SIGNOFF) run signoff/fitter.toml --only mutants --out build/signoff/fitter.mutants -j 4
+	$(SIGNOFF) run signoff/fitter_lane.toml --only mutants --out build/signoff/fitter_lane.mutants -j 4
 
 # ===============================================================
 # Sign-off

@@ -65,7 +65,18 @@
     "seconds": 40,
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=backpressure",
+      "+test=axil",
+      "+test=bist",
+      "+test=numeric",
+      "+test=framing",
+      "+test=clamp",
+      "+test=stalls +seed=5",
+      "+test=extreme",
+      "+test=release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -486,6 +486,30 @@ south  clk, axil_clk, rst_n, axil_rst_n, scan_en, test_mode, scan_in,
        scan_out
 =====  ==================================================================
 
+8.3 Sizes
+---------
+
+The sizes below are derived from the synthesized areas at LANES = 2 (scan
+flip-flops counted) at 62% utilization.
+
+===============================  ===============================
+Quantity                         Value
+===============================  ===============================
+lane outline                     2,085.12 x 706.86 um
+west column (ingest)             60 um
+east column                      763.2 um
+channel between the lanes        30.24 um, rows open to buffers
+                                 only, for the clock and reset
+                                 trunks to the west column
+die                              2,978.88 x 1,489.32 um,
+                                 4.437 mm2
+===============================  ===============================
+
+The lane's six SRAMs take 298,869 um2 of its 1,473,550 um2. The top's
+TopMetal1 straps run over the full length of each lane on the pitch and offset
+of the lane's supply pins and are tied together by a ring in the die margin,
+because the grid generator cuts straps that cross a macro.
+
 9 Timing Budgets
 ================
 

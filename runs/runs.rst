@@ -1,0 +1,75 @@
+==========================================
+Runs
+==========================================
+
+1 Run Table
+===========
+
+The table lists the layout runs that decided something. Setup figures are at
+the slow corner with OCV and uncertainty, hold figures at the fast corner, in
+ns. Areas include the SRAMs. The records named in the last column give the
+paths and the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - 1
+     - fitter_lane
+     - placed (LANES = 3 outline)
+     - +0.065
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - first_synthesis.rst
+   * - 1
+     - fitter
+     - placed (LANES = 3)
+     - -1.956
+     - -12.85
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - first_synthesis.rst
+   * - 2
+     - fitter
+     - placed (LANES = 2)
+     - -0.000
+     - -0.000
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - first_synthesis.rst
+   * - 3
+     - fitter_lane
+     - routed, GDS
+     - +0.245 (sign-off +0.038)
+     - 0
+     - +0.068 (sign-off +0.098)
+     - 0
+     - 0
+     - 957,199 (66%)
+     - route_two_lanes.rst
+   * - 3
+     - fitter
+     - routed, GDS
+     - +0.073 (sign-off -0.095)
+     - 0
+     - +0.094 (sign-off +0.089)
+     - 0
+     - 0
+     - not recorded
+     - route_two_lanes.rst

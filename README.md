@@ -10,10 +10,12 @@ a generator, an accumulator and six SRAMs) and a top level holding the FP32
 solver, the sequencer, the result output and the AXI4-Lite control. LANES is 2.
 
 The design is **not signed off**. The RTL, its reference model and testbench
-are complete and pass; both levels have been synthesized and placed; clock
-trees, routing and the full sign-off are still open.
+are complete and pass, and both levels route to GDS with no router DRC
+violation. The full sign-off, scan stitching, spare cells and the metal-only
+respin are still open. The figures below come from commit 49e674f unless
+a row says otherwise.
 
-![lane layout](runs/pictures/fitter_lane_placed.png)
+![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
 ## Targets
 
@@ -22,16 +24,19 @@ measured so far. Each figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (slow, 1.08 V, 125 C) | 155 MHz, 190 ps setup uncertainty, 5% OCV | placed WNS: see runs/ | runs/runs.rst |
-| Lanes | 2 to 5, nearest 118,000 cells | 2 (133,000 cells at first synthesis) | runs/first_synthesis.rst |
-| Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run |
-| Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
-| SRAMs | 24 | 12 at LANES = 2 (six per lane) | design |
-| Die | 2:1, under 7 mm2 | 4.66 mm2 estimated at 62% | runs/first_synthesis.rst |
-| Utilization at start | 62% per level | see runs/ | runs/runs.rst |
-| Static IR drop | 3% per rail (1.5% per level) | not measured | open |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | lane +0.038 ns, top -0.095 ns (one path, rst_n) at sign-off's slack check | runs/route_two_lanes.rst |
+| Hold, fast corner | 50 ps uncertainty | lane +0.098 ns, top +0.089 ns | runs/route_two_lanes.rst |
+| Lanes | 2 to 5, nearest 118,000 cells | 2 (120,184 cells) | runs/route_two_lanes.rst |
+| Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run, commit 1bf8505 |
+| Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run, commit 1bf8505 |
+| SRAMs | 24 at four lanes | 12 at two lanes (six per lane) | design |
+| Die | 2:1, under 7 mm2 | 2,978.88 x 1,489.32 um (4.437 mm2) | runs/route_two_lanes.rst |
+| Utilization at start | 62% per level | lane 62.0% | runs/route_two_lanes.rst |
+| Routing | Metal1 to Metal5, no violation | 0 DRC, 0 overflow at both levels | runs/route_two_lanes.rst |
+| Static IR drop | 3% per rail, 1.5% per level | not signed off; flow estimate 0.62% lane, 0.53% top | runs/route_two_lanes.rst |
 | Spare cells | 2% of cell area, a group per 150 um square | not placed | open |
 | Metal-only respin | two changes, XOR below Metal1 empty | not started | open |
+| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 and 19 of 20 | runs/mutants.rst |
 
 The specification asks for 24 SRAMs, which is six per lane at four lanes. At
 the chosen two lanes the block holds 12; see runs/first_synthesis.rst for the
@@ -40,15 +45,16 @@ counts that set LANES.
 ## Status
 
 Closed: the specification, interface and review table (doc/), the bit-exact
-reference model and its cases, the RTL of every unit, the testbench (ten runs,
-passing in Verilator and the four-state simulator), the solver unit bench,
-constraints for both modes at both levels, synthesis and placement of both
-levels.
+reference model and its cases, the RTL of every unit, the testbench (twelve
+runs, passing in Verilator and the four-state simulator), the solver unit
+bench, the four-state reset check, constraints for both modes at both levels,
+and synthesis, placement, clock tree and routing of both levels to GDS.
 
-Open: clock trees, routing, scan stitching, spare cells, IR drop, GDS, the
-full sign-off at both levels, coverage, the metal-only respin and the
-hand-off views. signoff/pending lists every open sign-off item with its
-figure.
+Open: the rst_n path into the lanes (-0.095 ns), scan stitching and the scan
+shift simulation, spare cells, the full sign-off at both levels (DRC, LVS, IR
+drop, power, equivalence and netlist simulation have not run), coverage, two
+mutant survivors short of the bar, the metal-only respin and the hand-off
+views. signoff/pending lists every open item with its figure.
 
 ## Use
 
@@ -56,9 +62,10 @@ The test command, which CI runs, is
 
     make test
 
-It checks the locked limits, runs the model's self-test and the case check,
-the solver unit bench, the sign-off bench of both levels, and the flow of both
-levels to placement with the early sign-off and the floorplan check.
+It checks the sign-off configurations, runs the model's self-test and the
+case check, the solver unit bench, the four-state reset check, the sign-off
+bench and mutants of both levels, and the flow of both levels with the early
+sign-off and the floorplan check.
 `make signoff` runs the full sign-off of both levels.
 
 Required tools: the `signoff` command (the project's sign-off), Verilator,
