@@ -36,7 +36,7 @@ measured so far. Each figure names the run that made it.
 | Static IR drop | 3% per rail, 1.5% per level | not signed off; flow estimate 0.62% lane, 0.53% top | runs/route_two_lanes.rst |
 | Spare cells | 2% of cell area, a group per 150 um square | not placed | open |
 | Metal-only respin | two changes, XOR below Metal1 empty | not started | open |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 and 19 of 20 | runs/mutants.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | top 25 of 30 and 19 of 20, lane 24 of 30 and 14 of 20 | runs/mutants.rst, signoff/pending |
 
 The specification asks for 24 SRAMs, which is six per lane at four lanes. At
 the chosen two lanes the block holds 12; see runs/first_synthesis.rst for the
@@ -52,8 +52,8 @@ and synthesis, placement, clock tree and routing of both levels to GDS.
 
 Open: the rst_n path into the lanes (-0.095 ns), scan stitching and the scan
 shift simulation, spare cells, the full sign-off at both levels (DRC, LVS, IR
-drop, power, equivalence and netlist simulation have not run), coverage, two
-mutant survivors short of the bar, the metal-only respin and the hand-off
+drop, power, equivalence and netlist simulation have not run), coverage, the
+mutant bars at both levels (one and two mutants short), the metal-only respin and the hand-off
 views. signoff/pending lists every open item with its figure.
 
 ## Use
