@@ -35,3 +35,6 @@ export PNR_POST_ROUTE_HOOK := $(abspath $(TOOLS_DIR))/hooks/post_route.tcl
 # ===============================================================
 SIM_RUN   := $(SIM_EXE) sim
 EQUIV_RUN := $(EQUIV_EXE) --config
+
+# Proofs of both levels against the RTL: make equiv-lane, equiv-top
+include $(TOOLS_DIR)equiv.mk

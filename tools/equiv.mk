@@ -1,0 +1,129 @@
+# ---------------------------------------------------------------
+# equiv.mk : netlists of both levels proved against the RTL
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Settings
+# ===============================================================
+EQUIV_REF     := $(SYNTH_EXE) ref
+EQUIV_SCRIPTS := $(abspath $(TOOLS_DIR))/equiv
+EQUIV_BUILD   ?= $(PROJECT_ROOT)/build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL    ?= 1800
+
+# Scan is held off, and the scan outputs are left out on both sides
+# because the stitched chains drive them where the RTL ties them low.
+EQUIV_HOLD := scan_en test_mode
+EQUIV_DROP := scan_out
+
+EQUIV_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
+
+# ===============================================================
+# Levels
+# ===============================================================
+equiv_rtl_fitter_lane     = $(LANE_RTL)
+equiv_options_fitter_lane =
+equiv_clocks_fitter_lane  = clk
+equiv_synth_fitter_lane   = $(LANE_SYNTH)
+
+# The lane is a black box at the top, compared at its pins
+equiv_rtl_fitter     = $(TOP_RTL)
+equiv_options_fitter = -G LANES=$(LANES) --blackbox fitter_lane
+equiv_clocks_fitter  = clk axil_clk
+equiv_synth_fitter   = $(TOP_SYNTH)
+
+equiv_routed = $(call ORFS_RESULTS,$(1))/6_final.v
+
+# ===============================================================
+# Recipes
+# ===============================================================
+# Reference of a level from its RTL, with the stages of its synthesis
+define equiv_reference
+rm -rf $(EQUIV_BUILD)/$(1)/inputs
+mkdir -p $(EQUIV_BUILD)/$(1)/inputs
+$(EQUIV_REF) --top $(1) $(equiv_options_$(1)) $(foreach library,$(EQUIV_LIBS),--lib $(library)) \
+    $(foreach port,$(EQUIV_DROP),--remove-port $(port)) --threads $(EQUIV_THREADS) \
+    --findings $(EQUIV_BUILD)/$(1)/inputs/findings.txt -o $(EQUIV_BUILD)/$(1)/inputs/reference.v \
+    $(equiv_rtl_$(1)) > $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || (tail $(EQUIV_BUILD)/$(1)/reference.log; false)
+cp -r $(dir $(equiv_synth_$(1)))stages $(EQUIV_BUILD)/$(1)/inputs/stages
+endef
+
+# Job file of a proof: level, name, further options
+define equiv_job
+$(PYTHON) $(EQUIV_SCRIPTS)/job.py write --top $(1) --reference inputs/reference.v --netlist inputs/$(2).v \
+    $(foreach library,$(EQUIV_LIBS),--lib $(library)) $(foreach clock,$(equiv_clocks_$(1)),--clock $(clock)) \
+    $(foreach input,$(EQUIV_HOLD),--hold $(input)) --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) \
+    --name $(2) --output $(EQUIV_BUILD)/$(1)/$(2).yaml $(3)
+rm -f $(EQUIV_BUILD)/$(1)/$(2).json $(EQUIV_BUILD)/$(1)/$(2).log $(EQUIV_BUILD)/$(1)/$(2).out
+endef
+
+# One netlist against the reference: level, name, netlist, job options.
+# The checker refuses a path through a link, so it runs in the real
+# folder, with its inputs one folder below.
+define equiv_prove
+test -s $(3) || (echo "$(3) is missing"; false)
+$(PYTHON) $(EQUIV_SCRIPTS)/drop_ports.py --top $(1) $(foreach port,$(EQUIV_DROP),--port $(port)) \
+    --output $(EQUIV_BUILD)/$(1)/inputs/$(2).v $(3)
+$(call equiv_job,$(1),$(2),$(4))
+cd $$(readlink -f $(EQUIV_BUILD)/$(1)) && $(EQUIV_RUN) $(2).yaml > $(2).out 2>&1 || (tail -3 $(2).out; false)
+$(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/$(1)/$(2).json --label "$(1) $(2)" \
+    --summary $(EQUIV_BUILD)/$(1)/$(2).txt
+endef
+
+# ===============================================================
+# Targets
+# ===============================================================
+.PHONY: equiv equiv-lane equiv-top equiv-negative
+.PHONY: equiv-lane-reference equiv-lane-synth equiv-lane-routed
+.PHONY: equiv-top-reference equiv-top-synth equiv-top-routed
+
+equiv: equiv-lane equiv-top equiv-negative
+
+equiv-lane: equiv-lane-synth equiv-lane-routed
+
+equiv-top: equiv-top-synth equiv-top-routed
+
+equiv-lane-reference:
+	$(call equiv_reference,fitter_lane)
+
+equiv-top-reference:
+	$(call equiv_reference,fitter)
+
+# The stages guide the proof of the synthesized netlist only. Layout
+# renames and resizes cells, and on the routed netlists the stages were
+# seen to cost a minute and decide nothing.
+equiv-lane-synth: equiv-lane-reference
+	$(call equiv_prove,fitter_lane,synth,$(LANE_SYNTH),--hints inputs/stages)
+
+equiv-lane-routed: equiv-lane-reference
+	$(call equiv_prove,fitter_lane,routed,$(call equiv_routed,fitter_lane),)
+
+equiv-top-synth: equiv-top-reference
+	$(call equiv_prove,fitter,synth,$(TOP_SYNTH),--hints inputs/stages)
+
+equiv-top-routed: equiv-top-reference
+	$(call equiv_prove,fitter,routed,$(call equiv_routed,fitter),)
+
+# ===============================================================
+# Negative proof
+# ===============================================================
+# The routed lane with one AND of a sum bit made an OR. The target
+# passes only when the checker finds the difference (exit 1): no
+# answer, a time-out or a crash fails it.
+EQUIV_NEGATIVE_CELL   := sg13g2_and2_1
+EQUIV_NEGATIVE_INTO   := sg13g2_or2_1
+EQUIV_NEGATIVE_WITHIN := u_accumulator/u_sums/
+
+equiv-negative: equiv-lane-reference
+	test -s $(call equiv_routed,fitter_lane)
+	$(PYTHON) $(EQUIV_SCRIPTS)/drop_ports.py --top fitter_lane $(foreach port,$(EQUIV_DROP),--port $(port)) \
+	    --output $(EQUIV_BUILD)/fitter_lane/inputs/negative.v $(call equiv_routed,fitter_lane)
+	$(PYTHON) $(EQUIV_SCRIPTS)/swap_cell.py --cell $(EQUIV_NEGATIVE_CELL) --into $(EQUIV_NEGATIVE_INTO) \
+	    --within $(EQUIV_NEGATIVE_WITHIN) --output $(EQUIV_BUILD)/fitter_lane/inputs/negative.v \
+	    $(EQUIV_BUILD)/fitter_lane/inputs/negative.v > $(EQUIV_BUILD)/fitter_lane/negative_cell.txt
+	cat $(EQUIV_BUILD)/fitter_lane/negative_cell.txt
+	$(call equiv_job,fitter_lane,negative,)
+	cd $$(readlink -f $(EQUIV_BUILD)/fitter_lane) && $(EQUIV_RUN) negative.yaml > negative.out 2>&1; \
+	    test $$? -eq 1 || (tail -3 negative.out; false)
+	$(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/fitter_lane/negative.json \
+	    --label "fitter_lane negative" --expect NOT-EQUIVALENT --code 1 --summary $(EQUIV_BUILD)/fitter_lane/negative.txt
