@@ -2,6 +2,11 @@
 include = "signoff/fitter.limits.toml"
 design  = "design.json"
 
+# axil_clk is clk divided by two outside the block, with rising edges
+# aligned, so the two clocks are timed together and nothing crosses
+# between them asynchronously
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/fitter/synth/fitter.v"
 def   = "build/flow/fitter/results/ihp-sg13g2/fitter/base/6_final.def"
@@ -12,6 +17,11 @@ name = "fitter_lane"
 lef  = "build/flow/fitter_lane/views/fitter_lane.lef"
 gds  = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds"
 lib  = { slow = "build/flow/fitter_lane/views/fitter_lane_slow.lib", typical = "build/flow/fitter_lane/views/fitter_lane_typ.lib", fast = "build/flow/fitter_lane/views/fitter_lane_fast.lib" }
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "AXI4-Lite byte addresses of 32-bit registers, whose two low bits the interface ignores"
 
 [[mode]]
 name = "func"
