@@ -2,6 +2,7 @@
 # Makefile : model, bench, layout and sign-off of the fitter
 # ---------------------------------------------------------------
 include flow/flow.mk
+include scripts/scripts.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -12,7 +13,7 @@ CHECKS  := build/checks
 # ===============================================================
 # The test command of the README. It stops at the first failure.
 .PHONY: test
-test: lock model-check solver-bench xcheck bench mutants early check-floorplan
+test: lock model-check solver-bench xcheck bench coverage mutants early check-floorplan
 
 .PHONY: lock
 lock:
@@ -60,6 +61,12 @@ xcheck:
 bench:
 	$(SIGNOFF) run signoff/fitter.toml --only lock,design,bench --out build/signoff/fitter.bench
 	$(SIGNOFF) run signoff/fitter_lane.toml --only lock,design,bench --out build/signoff/fitter_lane.bench
+
+# Line and branch coverage of both levels by every bench run
+.PHONY: coverage
+coverage:
+	$(SIGNOFF) run signoff/fitter.toml --only coverage --out build/signoff/fitter.coverage
+	$(SIGNOFF) run signoff/fitter_lane.toml --only coverage --out build/signoff/fitter_lane.coverage
 
 # Mutants of both levels, caught by the top's bench. Open misses stand in
 # signoff/pending, which keeps the verdict open rather than failed.

@@ -212,6 +212,12 @@ check-floorplan-lane: $(LANE_RESULTS)/$(PLACED).def
 check-floorplan-top: $(TOP_RESULTS)/$(PLACED).def
 	$(PYTHON) scripts/check_floorplan.py --level fitter --flow $(FLOW_BUILD) --def $<
 
+# Router violations and the flow's final slack of each routed level
+.PHONY: check-route
+check-route: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_route.py --level fitter_lane --logs $(FLOW_BUILD)/fitter_lane/logs/ihp-sg13g2/fitter_lane/base
+	$(PYTHON) scripts/check_route.py --level fitter --logs $(FLOW_BUILD)/fitter/logs/ihp-sg13g2/fitter/base
+
 # Early sign-off on each level's placed layout
 early: early-lane early-top
 

@@ -1,0 +1,238 @@
+# ---------------------------------------------------------------
+# flat_timing.tcl : top and lanes timed flat, one corner
+# ---------------------------------------------------------------
+proc fail {text} {
+    puts stderr "flat_timing: FAIL $text"
+    exit 1
+}
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc need_file {path what} {
+    if {![file isfile $path] || [file size $path] == 0} {
+        fail "$what $path is missing or empty"
+    }
+    return $path
+}
+
+# ===============================================================
+# Extraction
+# ===============================================================
+# Without a sign-off SPEF, a level's routed database is extracted first
+# in a session of its own, because one session holds either a database
+# or the linked hierarchy, never both.
+if {[info exists ::env(FLAT_EXTRACT_ODB)]} {
+    read_db [need_file $::env(FLAT_EXTRACT_ODB) database]
+    set platform [need PLATFORM_DIR]
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file [need_file $platform/rcx_patterns.rules "RC rules"]
+    file mkdir [file dirname [need FLAT_EXTRACT_SPEF]]
+    write_spef $::env(FLAT_EXTRACT_SPEF)
+    puts "flat_timing: extracted $::env(FLAT_EXTRACT_ODB) to $::env(FLAT_EXTRACT_SPEF)"
+    exit 0
+}
+
+# ===============================================================
+# Inputs
+# ===============================================================
+set corner    [need FLAT_CORNER]
+set mode      [need FLAT_MODE]
+set lanes     [need FLAT_LANES]
+set libraries [need FLAT_LIBS]
+set sdc       [need_file [need FLAT_SDC] SDC]
+set lane_netlist [need_file [need FLAT_LANE_NETLIST] "lane netlist"]
+set top_netlist  [need_file [need FLAT_TOP_NETLIST] "top netlist"]
+set lane_spef    [need_file [need FLAT_LANE_SPEF] "lane SPEF"]
+set top_spef     [need_file [need FLAT_TOP_SPEF] "top SPEF"]
+set lane_source  [need FLAT_LANE_SOURCE]
+set top_source   [need FLAT_TOP_SOURCE]
+
+foreach library $libraries {
+    read_liberty [need_file $library Liberty]
+}
+
+# ===============================================================
+# Hierarchy
+# ===============================================================
+# Linked from Liberty alone, so a cell without a timing view leaves the
+# design unlinked rather than an empty box
+read_verilog $lane_netlist
+read_verilog $top_netlist
+if {![link_design -no_black_boxes fitter]} {
+    fail "an instance of the netlists has no Liberty cell or module"
+}
+
+set lane_cells {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set cell [get_cells -quiet "g_lane\[$lane\].u_lane"]
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne "fitter_lane"} {
+        fail "g_lane\[$lane\].u_lane is not an instance of fitter_lane"
+    }
+    if {[llength [get_cells -quiet "g_lane\[$lane\].u_lane/*"]] == 0} {
+        fail "g_lane\[$lane\].u_lane is linked empty"
+    }
+    lappend lane_cells $cell
+}
+
+# ===============================================================
+# Parasitics
+# ===============================================================
+foreach cell $lane_cells {
+    read_spef -path [get_full_name $cell] $lane_spef
+}
+read_spef $top_spef
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "the parasitic annotation report was not understood"
+}
+if {$unannotated || $partial} {
+    set listed [regexp -all -inline -line {^\s+\S+$} $annotation]
+    fail "$unannotated drivers without parasitics and $partial with part of them,\
+          such as [join [lrange [lmap pin $listed { string trim $pin }] 0 2] {, }]"
+}
+
+# ===============================================================
+# Constraints
+# ===============================================================
+# The SDC sets its port budgets from the mean clock arrival once the
+# tree is built. Flat, that mean counts the lanes' registers too.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The clock report stops here and measures the trees itself
+if {[info exists ::flat_load_only]} {
+    return
+}
+
+# ===============================================================
+# Report
+# ===============================================================
+set report [open [need FLAT_REPORT] w]
+proc say {text} {
+    puts $::report $text
+    puts $text
+}
+
+proc level_of {pin} {
+    if {[regexp {^(g_lane\[\d+\]\.u_lane)/} [get_full_name $pin] -> lane]} {
+        return $lane
+    }
+    return top
+}
+
+say "Flat timing of fitter with $lanes lanes, mode $mode, corner $corner"
+say "  SDC             $sdc"
+say "  lane netlist    $lane_netlist"
+say "  top netlist     $top_netlist"
+say "  lane parasitics $lane_source: $lane_spef"
+say "  top parasitics  $top_source: $top_spef"
+say "  annotation      $unannotated drivers unannotated, $partial partly"
+say ""
+
+with_output_to_variable text { check_setup }
+set text [string trim $text]
+say "Constraint check: [expr {$text eq {} ? {nothing reported} : "\n$text"}]"
+say ""
+
+# Summary by side
+set sides {setup max hold min}
+say [format "%-6s %10s %10s %10s" check "worst ns" "TNS ns" violating]
+foreach {check side} $sides {
+    set worst($check) [worst_slack -$side]
+    if {![llength [find_timing_paths -path_delay $side -group_path_count 1]]} {
+        fail "no constrained $check path"
+    }
+    set violations [find_timing_paths -path_delay $side -slack_max 0 -sort_by_slack \
+                        -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    foreach path $violations {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set count($check) [llength $violations]
+    say [format "%-6s %10.3f %10.3f %10d" $check $worst($check) $total $count($check)]
+}
+say ""
+
+# Worst paths across each lane boundary, into the lane and out of it
+say [format "%-20s %-4s %10s %10s   %s" boundary way "setup ns" "hold ns" "worst setup path"]
+foreach cell $lane_cells {
+    set name [get_full_name $cell]
+    foreach {way direction} {in input out output} {
+        set pins [get_pins -quiet -of_objects $cell -filter "direction == $direction"]
+        set line [format "%-20s %-4s" $name $way]
+        set start {}
+        foreach {check side} $sides {
+            set path [lindex [find_timing_paths -path_delay $side -through $pins -sort_by_slack \
+                                  -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path eq ""} {
+                append line [format " %10s" -]
+                continue
+            }
+            append line [format " %10.3f" [get_property $path slack]]
+            if {$check eq "setup"} {
+                set start "[get_full_name [get_property $path startpoint]] ->\
+                           [get_full_name [get_property $path endpoint]]"
+            }
+        }
+        say "$line   $start"
+    }
+}
+say ""
+
+# Levels where the paths to the 2,000 worst endpoints of each group
+# start and end
+say [format "%-6s %-22s %-22s %10s %10s" check from to "worst ns" "of worst"]
+foreach {check side} $sides {
+    set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 2000 -endpoint_path_count 1]
+    array unset worst_of
+    array unset ends_of
+    foreach path $ends {
+        set key [list [level_of [get_property $path startpoint]] [level_of [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {![info exists worst_of($key)] || $slack < $worst_of($key)} {
+            set worst_of($key) $slack
+        }
+        incr ends_of($key)
+    }
+    foreach key [lsort [array names worst_of]] {
+        say [format "%-6s %-22s %-22s %10.3f %10d" $check {*}$key $worst_of($key) $ends_of($key)]
+    }
+}
+say ""
+
+foreach {check side} $sides {
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count 25 -endpoint_path_count 1 -format end -digits 3
+    }
+    say "Worst $check endpoints\n$text"
+}
+
+foreach {check side} $sides {
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count 1 -digits 3
+    }
+    say "Worst $check path of each group\n$text"
+    set boundary [get_pins -of_objects $lane_cells]
+    with_output_to_variable text {
+        report_checks -path_delay $side -through $boundary -group_path_count 1 -digits 3
+    }
+    say "Worst $check path across a lane boundary\n$text"
+}
+close $report
+
+# ===============================================================
+# Verdict
+# ===============================================================
+if {$worst(setup) < 0 || $worst(hold) < 0} {
+    fail [format "negative slack in %s at %s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
+              $mode $corner $worst(setup) $count(setup) $worst(hold) $count(hold)]
+}
+puts "flat_timing: PASS $mode $corner"
