@@ -45,6 +45,12 @@ set_input_delay  {*}$core_arrival -min 0.0          [all_inputs -no_clocks]
 set_output_delay {*}$core_arrival -max $lane_budget [all_outputs]
 set_output_delay {*}$core_arrival -min 0.0          [all_outputs]
 
+# The top drives rst_n straight from its own port, whose outside delay
+# is 40% of the period as well, and adds its wire to the lanes. The
+# lane's reset tree is therefore built against 50% here, while sign-off
+# holds the lane to the 40% above.
+set_input_delay  {*}$core_arrival -max [expr {0.50 * 6.451}] [get_ports rst_n]
+
 # ===============================================================
 # SRAM BIST enable
 # ===============================================================

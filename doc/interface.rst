@@ -319,7 +319,7 @@ cmd_acc_en       in     1      east  accumulator pass in this slot (other phase)
 cmd_acc_slot     in     2      east  histogram slot of the accumulator pass
 par_valid        in     1      east  trial parameter word
 par_phase        in     1      east  phase of the parameter words
-par_data         in     32     east  D1, D2, A1, A2, B, one a cycle
+par_data         in     22     east  D1, D2, A1, A2, B, one a cycle
 sum_valid        out    1      east  sum word
 sum_data         out    64     east  CHI2, 15 matrix sums, 5 gradient sums
 resp_wr_valid    in     1      east  response bin write

@@ -58,10 +58,15 @@ def read_liberty(paths):
                     current.sequential = True
 
     # Area after scan insertion: each flop as its scan twin (sg13g2_dfrbpq_1
-    # becomes sg13g2_sdfrbpq_1)
+    # becomes sg13g2_sdfrbpq_1). The resets of the RTL are synchronous, so
+    # the flop's own reset pin is tied high, and the floorplan gives every
+    # tied pin a tie cell of its own.
+    tie = cells.get('sg13g2_tiehi')
     for name, cell in cells.items():
         twin = cells.get(name.replace('sg13g2_', 'sg13g2_s', 1)) if cell.sequential else None
         cell.scan_area = twin.area if twin is not None and twin.sequential else cell.area
+        if tie is not None and cell.sequential and 'dfrbp' in name:
+            cell.scan_area += tie.area
     return cells
 
 

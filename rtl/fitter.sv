@@ -92,7 +92,7 @@ module fitter
   logic [LANES-1:0][1:0]       cmd_acc_slot;
   logic [LANES-1:0]            par_valid;
   logic [LANES-1:0]            par_phase;
-  logic [LANES-1:0][31:0]      par_data;
+  logic [LANES-1:0][21:0]      par_data;
   logic [LANES-1:0]            sum_valid;
   logic [LANES-1:0][63:0]      sum_data;
 

@@ -26,7 +26,7 @@ module fitter_lane (
   // trial parameters
   input  logic        par_valid,
   input  logic        par_phase,
-  input  logic [31:0] par_data,
+  input  logic [21:0] par_data,
 
   // sums
   output logic        sum_valid,
@@ -117,7 +117,7 @@ module fitter_lane (
     .cmd_acc_slot      (cmd_acc_slot),
     .par_valid         (par_valid),
     .par_phase         (par_phase),
-    .par_data          (par_data[21:0]),
+    .par_data          (par_data),
     .sum_valid         (sum_valid),
     .sum_data          (sum_data),
     .resp_wr_valid     (resp_wr_valid),

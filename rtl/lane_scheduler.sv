@@ -33,7 +33,7 @@ module lane_scheduler
   input  logic            answer_valid,
   input  logic            answer_first,
   input  logic            answer_phase,
-  input  logic [31:0]     answer_word,
+  input  logic [21:0]     answer_word,
 
   // lane commands
   output logic            cmd_start,
@@ -43,7 +43,7 @@ module lane_scheduler
   output logic [1:0]      cmd_acc_slot,
   output logic            par_valid,
   output logic            par_phase,
-  output logic [31:0]     par_data
+  output logic [21:0]     par_data
 );
 
   // The slot counter runs one cycle ahead of the lane, whose input
@@ -62,7 +62,7 @@ module lane_scheduler
   logic [2:0]  seed_index;
   logic        seed_active;
   logic        seed_phase_q;
-  logic [31:0] seed_word;
+  logic [21:0] seed_word;
 
   // slot counter
   assign slot_end = slot_count == 10'(SLOT_CYCLES - 1);
@@ -126,11 +126,11 @@ module lane_scheduler
 
   always_comb begin
     case (seed_index)
-      3'd1:    seed_word = {16'd0, seed_d1};
-      3'd2:    seed_word = {16'd0, seed_d2};
-      3'd3:    seed_word = {10'd0, seed_a1};
-      3'd4:    seed_word = {10'd0, seed_a2};
-      default: seed_word = {12'd0, seed_b};
+      3'd1:    seed_word = {6'd0, seed_d1};
+      3'd2:    seed_word = {6'd0, seed_d2};
+      3'd3:    seed_word = seed_a1;
+      3'd4:    seed_word = seed_a2;
+      default: seed_word = {2'd0, seed_b};
     endcase
   end
 

@@ -33,7 +33,7 @@ module sequencer
   output logic [LANES-1:0][1:0]       cmd_acc_slot,
   output logic [LANES-1:0]            par_valid,
   output logic [LANES-1:0]            par_phase,
-  output logic [LANES-1:0][31:0]      par_data,
+  output logic [LANES-1:0][21:0]      par_data,
 
   // lane sums
   input  logic [LANES-1:0]            sum_valid,
@@ -254,7 +254,7 @@ module sequencer
       .answer_valid   (lane_answer[l]),
       .answer_first   (lane_answer[l] && ans_index == 3'd0),
       .answer_phase   (ans_tag[0]),
-      .answer_word    (ans_word),
+      .answer_word    (ans_word[21:0]),
       .cmd_start      (cmd_start[l]),
       .cmd_gen_phase  (cmd_gen_phase[l]),
       .cmd_gen_en     (cmd_gen_en[l]),

@@ -14,13 +14,15 @@ FLAT_SDC_shift ?= constraints/fitter_shift.sdc
 # Parasitics and netlists
 # ===============================================================
 # Sign-off's SPEF of a level and corner (max RC at slow, min RC at fast)
-# with the netlist it was extracted with, where that run has left them.
+# with the netlist it was extracted with, where that run has left them
+# and is newer than the level's routed database.
 # Otherwise the routed database is extracted here with the platform's
 # rules, at nominal RC for both corners.
 FLAT_PARASITICS := $(REPORTS)/flat/parasitics
 signoff_spef     = $(SIGNOFF_BUILD)/$(1)/parasitics/$(CELL_CORNER_$(2)).spef
 signoff_netlist  = $(SIGNOFF_BUILD)/$(1)/layout/final.v
-has_signoff      = $(and $(wildcard $(call signoff_spef,$(1),$(2))),$(wildcard $(call signoff_netlist,$(1))))
+has_signoff      = $(shell test $(call signoff_spef,$(1),$(2)) -nt $(call ORFS_RESULTS,$(1))/6_final.odb \
+                       -a $(call signoff_netlist,$(1)) -nt $(call ORFS_RESULTS,$(1))/6_final.odb && echo yes)
 
 flat_spef    = $(if $(call has_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(FLAT_PARASITICS)/$(1).spef)
 flat_netlist = $(if $(call has_signoff,$(1),$(2)),$(call signoff_netlist,$(1)),$(call ORFS_RESULTS,$(1))/6_final.v)

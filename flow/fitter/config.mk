@@ -79,6 +79,7 @@ export LEVEL_SDC              = $(SDC_FILE)
 # ===============================================================
 # Route and finish
 # ===============================================================
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(PNR_POST_ROUTE_HOOK)
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
