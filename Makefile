@@ -78,7 +78,16 @@ mutants:
 # ===============================================================
 # Sign-off
 # ===============================================================
+# Both levels from the netlists to GDS, the sign-off command on each in
+# turn, and the project's own measurements across the hierarchy. Every
+# step runs even when one before it fails, and the target fails at the end.
+SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route equiv
+
 .PHONY: signoff
 signoff:
-	$(SIGNOFF) run signoff/fitter_lane.toml
-	$(SIGNOFF) run signoff/fitter.toml
+	$(MAKE) flow-lane flow-top
+	@status=0; \
+	$(SIGNOFF) run signoff/fitter_lane.toml -j $(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/fitter.toml -j $(FLOW_THREADS) || status=1; \
+	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) $(step) || status=1;) \
+	exit $$status

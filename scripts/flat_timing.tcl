@@ -92,10 +92,19 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "the parasitic annotation report was not understood"
 }
-if {$unannotated || $partial} {
-    set listed [regexp -all -inline -line {^\s+\S+$} $annotation]
-    fail "$unannotated drivers without parasitics and $partial with part of them,\
-          such as [join [lrange [lmap pin $listed { string trim $pin }] 0 2] {, }]"
+# An input port that drives nothing has no net in sign-off's SPEF
+set listed {}
+foreach name [lmap pin [regexp -all -inline -line {^\s+\S+$} $annotation] { string trim $pin }] {
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        continue
+    }
+    lappend listed $name
+}
+if {[llength $listed]} {
+    fail "[llength $listed] drivers without parasitics or with part of them ($unannotated and $partial\
+          before unread inputs), such as [join [lrange $listed 0 2] {, }]"
 }
 
 # ===============================================================

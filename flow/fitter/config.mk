@@ -73,7 +73,7 @@ export SETUP_SLACK_MARGIN     = 0.25
 
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock_match.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 
 # ===============================================================
