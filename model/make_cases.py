@@ -180,6 +180,10 @@ def framing_case():
 
 
 def clamp_case():
+    # Twelve pixels in three groups of four. Under a steady stream each
+    # group takes every phase once, so each phase sees a clamped result
+    # followed by an unclamped one, and the last group queues results with
+    # different flags.
     rng = random.Random(62)
     config = model.FitConfig(**WORKLOAD_CONFIG)
     config.d_min = model.decay_factor(4.5)
@@ -188,15 +192,40 @@ def clamp_case():
     config.l_down = 15
     case = Case("clamp", config)
     plan = [Truth(8000, 9.0, 4000, 110.0, 8.0, "long component on D_MAX"),
+            Truth(9000, 2.5, 3000, 40.0, 8.0, "short component on D_MIN"),
+            Truth(6000, 10.0, 5000, 150.0, 12.0, "long component on D_MAX"),
+            Truth(7000, 2.0, 3500, 30.0, 6.0, "short component on D_MIN"),
             Truth(5000, 8.0, 3000, 40.0, 6.0, "unclamped"),
             Truth(7000, 11.0, 2500, 35.0, 10.0, "unclamped"),
             Truth(4000, 6.0, 3000, 45.0, 5.0, "unclamped"),
-            Truth(9000, 2.5, 3000, 40.0, 8.0, "short component on D_MIN"),
-            Truth(6000, 10.0, 5000, 150.0, 12.0, "long component on D_MAX"),
-            Truth(6000, 7.0, 4000, 30.0, 9.0, "unclamped")]
+            Truth(6000, 7.0, 4000, 30.0, 9.0, "unclamped"),
+            Truth(5000, 12.0, 6000, 200.0, 10.0, "long component on D_MAX"),
+            Truth(6500, 9.0, 3500, 50.0, 7.0, "unclamped"),
+            Truth(8000, 2.2, 2000, 25.0, 7.0, "short component on D_MIN"),
+            Truth(5500, 5.5, 3000, 25.0, 6.0, "unclamped")]
     for truth in plan:
         case.add_pixel(truth.histogram(rng), truth, truth.note)
+    case.clamp_plan = [truth.note != "unclamped" for truth in plan]
     return case
+
+
+def check_clamp_plan(case):
+    """The clamp case is of use only while every pixel ends as planned."""
+    flags = [result.clamp for result in case.results]
+    if flags != case.clamp_plan:
+        raise RuntimeError("clamp case: flags %s, planned %s" % (flags, case.clamp_plan))
+
+
+def check_high_pivot(case):
+    """The high_pivot case is of use only while its first pivot has the biased exponent 0xFB."""
+    result = case.results[0]
+    request = result.requests[0]
+    pivot = model.fp32_fma(model.fp32_power_of_two(request.exponent),
+                           model.fp32_max(request.words[0], case.config.damp_floor), request.words[0])
+    exponent = (pivot >> 23) & 0xFF
+    fraction = pivot & 0x7FFFFF
+    if exponent != 0xFB or fraction == 0 or request.answer.failed or result.accepted != 2:
+        raise RuntimeError("high_pivot case: first pivot %08x, %d accepted" % (pivot, result.accepted))
 
 
 def clamp_edge_histogram(histogram, config, offset):
@@ -258,6 +287,54 @@ def singular_case():
         config, truth, histogram = singular_draw(rng)
     case = Case("singular", config)
     case.add_pixel(histogram, truth, "forward substitution cancels")
+    return case
+
+
+def large_floor_case():
+    # At L = 62 the floor puts every pivot just below 2^128, whose
+    # reciprocal flushes to zero, so the step is zero and trial 2 repeats
+    # trial 1. At L = 63 every pivot overflows to infinity.
+    rng = random.Random(65)
+    config = model.FitConfig(**WORKLOAD_CONFIG)
+    config.damp_floor = model.fp32_from_fraction(Fraction(3, 2) * Fraction(2) ** 65)
+    config.l_init = 62
+    config.l_min = -64
+    config.l_max = 63
+    config.l_up = 1
+    config.l_down = 1
+    case = Case("large_floor", config)
+    truth = random_truth(rng)
+    case.add_pixel(truth.histogram(rng), truth, "pivots near 2^128, then infinite")
+    return case
+
+
+def infinite_floor_case():
+    # An infinite floor makes every damped diagonal element infinite.
+    rng = random.Random(66)
+    config = model.FitConfig(**WORKLOAD_CONFIG)
+    config.damp_floor = 0x7F800000
+    case = Case("infinite_floor", config)
+    truth = random_truth(rng)
+    case.add_pixel(truth.histogram(rng), truth, "infinite damped diagonal")
+    return case
+
+
+def high_pivot_case():
+    # With L held at 62, a floor of 1.5 * 2^62 puts every pivot at 1.5 * 2^124,
+    # whose reciprocal is still normal. The step is too small to move any
+    # parameter, but the solve succeeds, so the offset seed above B_MAX is
+    # clamped and trial 2 is accepted. A failed solve would repeat the seeds.
+    rng = random.Random(67)
+    config = model.FitConfig(**WORKLOAD_CONFIG)
+    config.seed_b = 16 * 5000
+    config.b_max = 16 * 5
+    config.damp_floor = model.fp32_from_fraction(Fraction(3, 2) * Fraction(2) ** 62)
+    config.l_init = 62
+    config.l_min = 62
+    config.l_max = 62
+    case = Case("high_pivot", config)
+    truth = random_truth(rng)
+    case.add_pixel(truth.histogram(rng), truth, "pivots at 1.5 * 2^124")
     return case
 
 
@@ -528,10 +605,14 @@ def main():
     arguments = parser.parse_args()
 
     cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case(), extreme_case(),
-             singular_case()]
+             singular_case(), large_floor_case(), infinite_floor_case(), high_pivot_case()]
     files = {}
     for case in cases:
         case.run()
+        if case.name == "clamp":
+            check_clamp_plan(case)
+        if case.name == "high_pivot":
+            check_high_pivot(case)
         for name, text in case_files(case).items():
             files[os.path.join(case.name, name)] = text
     requests = solver_cases(cases[:5])
@@ -543,6 +624,9 @@ def main():
     print_numeric(cases[1])
     print_numeric(cases[5])
     print_numeric(cases[6])
+    print_numeric(cases[7])
+    print_numeric(cases[8])
+    print_numeric(cases[9])
     print_solver(requests)
     print()
 

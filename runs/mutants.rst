@@ -1,5 +1,5 @@
 ==========================================
-Mutant Check of the Top Level
+Mutant Checks of Both Levels
 ==========================================
 
 1 Result
@@ -170,3 +170,212 @@ exact result lay below 2^11 units of its product's last place. Such
 operations are rare (seven in about 25,000 pixels), and one of them
 changed a result. The case holds exactly one, so a change of the model, its
 generator or the configuration can lose it without any check failing.
+
+6 Third Round
+=============
+
+The third round adds the lane's own check, which draws 30 mutants over
+fitter_lane and 20 more in its control logic. They are placed in lane 0 of
+the top (dut.g_lane[0].u_lane) and judged by the same twelve runs. The
+figures below come from ``signoff run signoff/fitter_lane.toml --only
+mutants -j 4`` and ``signoff run signoff/fitter.toml --only mutants -j 4``,
+each once before and once after the changes of this round, on the same
+draws.
+
+===========  ==============  ========  ========  ========
+Level        Draw            Before    After     Bar
+===========  ==============  ========  ========  ========
+fitter_lane  all modules     24 of 30  26 of 30  26 of 30
+fitter_lane  control logic   16 of 20  17 of 20  14 of 20
+fitter       all modules     25 of 30  25 of 30  26 of 30
+fitter       control logic   19 of 20  19 of 20  14 of 20
+===========  ==============  ========  ========  ========
+
+The changes are these. The bist run ends with a response in which every bit
+takes both values, loaded over AXI4-Lite and read back through the BIST port
+from the response SRAM of every lane. It then writes a third pattern to every
+SRAM, leaves BIST mode for three slots and reads every SRAM again in a second
+session, which must find the pattern unchanged because nothing writes an
+SRAM while the fitter is idle. The clamp case grew to three groups of four
+pixels (see the Lifetime Fitter Test Cases, section 2), and the clamp run
+compares CLAMPED with the model's flags after every release. The extreme run
+adds two pixels whose DAMP_FLOOR drives the pivots to the top of the FP32
+range and to infinity. The twelve runs take 12 to 14 s together.
+
+The top's bar is still not met. Its five survivors are those of the second
+round, and section 5 gives the reason that no input reaches each of them.
+Mutant 29 of this draw is the second round's mutant 29 (bit 2 of the
+exponent in the reciprocal's test for an infinite pivot). The large_floor
+pixel now gives infinite pivots, but with the mutant an infinite pivot falls
+through to the underflow test, which returns the same zero. The control
+draw's survivor 106 loads cmd_acc_slot of lane 1 one cycle early, and the
+value is the same, because the histogram slot of a phase changes only at its
+commit at offset 600.
+
+7 Survivors of the Lane
+=======================
+
+The ten survivors of the lane's first check are listed below, with the run
+that now catches each one or the reason that no run can.
+
+===  =============================================  ===============================================
+No.  Mutant                                         Run or reason
+===  =============================================  ===============================================
+4    decay_filter.sv:28, bit 9 of u_filter_1's      None. The mutant is not the inversion it names,
+     decay register inverted                        see section 8. As the netlist applies it, bit 9
+                                                    alternates on every clock of the pass, and the
+                                                    product that reaches the recursion is always
+                                                    taken in a cycle that holds the true value.
+9    sum_pair.sv:23, bit 47 of sum_second           None. Every reader of sum_second, its own sum
+     inverted in the pair of N44 and N34            through sum_first included, sees the bit
+                                                    inverted, which adds 2^47 modulo 2^48 at each
+                                                    load. Each of the two sums takes exactly 256
+                                                    loads in every pass, because every pixel has 256
+                                                    bins, so both words end with 256 times 2^47,
+                                                    which is zero modulo 2^48.
+16   lane_control.sv:160, bit 15 of the response    bist. The response with every bit toggling is
+     write data stuck at 0                          read back from lane 0's response SRAM with bit
+                                                    15 clear in half of its words.
+19   lane_control.sv:225, phase 1's D2 bit 8 set    None. Phase 1's D2 is taken by the generator at
+     whenever phase 0's D2 is written               offset 170 of phase 1's generator slot. Phase 0's
+                                                    words arrive from offset 514 of that slot (its
+                                                    accumulator slot) to offset 160 of the next, and
+                                                    phase 1's own words after them, from offset 514
+                                                    of the next slot (answers) or 600 (seeds). Every
+                                                    generator pass of phase 1 therefore reads a D2
+                                                    written after the last phase 0 write.
+22   lane_control.sv:309, bist_read_1 without       None. bist_read_1 follows bist_men_q, which
+     reset                                          reset clears from the first reset cycle, so the
+                                                    register is low from the second reset cycle.
+                                                    bist_read_2 and bist_rdata are held in reset
+                                                    throughout, and rst_n is at least 8 cycles long,
+                                                    so no trace is left at release. A read cut by
+                                                    reset therefore gives the same outputs.
+28   lane_control.sv:200, gen_enabled stuck at 1    bist. The generator runs in every slot, also
+     in gen_start                                   while the fitter is idle, and overwrites lane
+                                                    0's curve buffers between the two BIST sessions.
+95   sram_256x16.sv:39, quiet_after of histogram    None. BIST mode is entered only while the fitter
+     slot 0 never set                               is idle, so the functional port is never used
+                                                    around a mode change. On entry the first BIST
+                                                    access reaches the wrapper two cycles after its
+                                                    second quiet cycle. On exit the top blocks
+                                                    accesses from the cycle in which bist_en falls,
+                                                    so the last one reaches the wrapper three cycles
+                                                    before its first quiet cycle.
+96   sram_256x16.sv:53, histogram slot 0's          None, as for 95.
+     functional enable not masked after the switch
+99   sram_256x64.sv:53, curve buffer 0's            None, as for 95. The generator writes a curve
+     functional enable not masked before the        buffer only in a generator slot of a pixel in
+     switch                                         fit, and the fitter is then busy.
+103  lane_control.sv:184, gen_enabled stuck at 1    bist, as for 28.
+===  =============================================  ===============================================
+
+8 The Decay Register Survivor
+=============================
+
+Inverting bit 9 of u_filter_1's decay register by hand, in a scratch copy of
+decay_filter.sv that applies it only to lane 0's first filter and inverts
+the bit where the multiply stage reads it, makes the workload run fail at
+pixel 0, and the same change in every filter fails there too. The sign-off
+mutant 4 passes all twelve runs. The command in mutants/runs/4.log.cmd
+repeats only the last of them (release), and the workload and numeric runs
+of the mutated bench pass as well when started by hand with
++signoff_mutant=4. The mutant sits in the same place as the hand change.
+
+The two are different changes. The mutant tool reads the RTL into Yosys
+without turning the load enable of "if (start) decay <= d" into an enabled
+flip-flop, so the register is a plain flip-flop whose hold path is a
+multiplexer fed from its own output. The mutant inverts the flip-flop's
+output for every reader, and the hold multiplexer is one of them. In the
+mutated netlist the register's next value is start ? d : {decay[15:10],
+decay[9] ^ on, decay[8:0]}, where on is the mutant's select. In every
+clock of the gated datapath clock without start the flip-flop therefore
+loads its own inverted bit. Bit 9 alternates between the true and the
+inverted value, and it is true in every second cycle after start. The
+multiply stage loads its product in both cycles of a bin, and the recursion
+takes the second load, which is made in a cycle with the true value. A
+scratch copy of decay_filter.sv that models this (the inverted bit fed back
+while start is low) passes the workload, numeric, clamp, extreme and stalls
+runs.
+
+This is a fault of the mutant tool. It names the mutant as a register bit
+inverted, but for a register with a load enable it inverts the bit also on
+the register's own hold path, so the mutant is a bit that toggles on every
+clock while the enable is low. It should invert only the readers outside the
+enable multiplexer, or treat the flip-flop and its enable as one register.
+No test can catch this mutant as it is built, because the toggling never
+reaches a product that the recursion uses.
+
+9 Fourth Round
+==============
+
+The fourth round looked again for inputs that reach the top's five
+survivors. The figures below come from ``signoff run signoff/fitter.toml
+--only mutants -j 4``, once before and once after the high_pivot case was
+added to the extreme run, on the same draw.
+
+==============  ========  ========  ========
+Draw            Before    After     Bar
+==============  ========  ========  ========
+all modules     25 of 30  25 of 30  26 of 30
+control logic   19 of 20  19 of 20  14 of 20
+==============  ========  ========  ========
+
+The bar of the draw over all modules is still not met. The table below gives
+the result of the search for each survivor.
+
+===  =============================================  ===============================================
+No.  Mutant                                         Result
+===  =============================================  ===============================================
+29   fp32_recip.sv:69, bit 2 of the exponent        None. The high_pivot case (Lifetime Fitter Test
+     inverted in the test for an infinite pivot     Cases, section 2) puts every pivot at exactly
+                                                    1.5 * 2^124, whose biased exponent is 0xFB, in
+                                                    solves that succeed. The extreme run with that
+                                                    case passes on the sign-off's mutated testbench
+                                                    with this mutant, and on a scratch copy of
+                                                    fp32_recip.sv with the same change. A scratch
+                                                    copy of the reference model that returns zero
+                                                    for every such pivot gave the same results over
+                                                    1,800 random configurations whose DAMP_FLOOR
+                                                    puts 2^L F in that range for some L, with about
+                                                    2,500 reciprocals changed. The mutant returns
+                                                    zero where the reciprocal is about 2^-125. Every
+                                                    element of the scaled system other than the
+                                                    damped diagonal is below 2^60 and every
+                                                    right-hand side below 2^54, so each factor and
+                                                    each step is below 2^-64 either way. No step
+                                                    moves a parameter that is not zero, and a step
+                                                    on a zero parameter is rounded and clamped to
+                                                    the same integer as a zero step, so both give
+                                                    the same parameters.
+4    fp32_fma.sv:98, inf_sign_m stuck at 1          None. A scratch copy of the reference model
+                                                    that makes every infinite result of an
+                                                    infinite operand negative was run over every
+                                                    pixel of the earlier cases and 700 random
+                                                    configurations (DAMP_FLOOR of plus and minus
+                                                    infinity, the largest finite value, zero, the
+                                                    smallest subnormal or a power of two, random
+                                                    exponent limits and seeds, equal decay bounds,
+                                                    and all-zero, saturated or random histograms).
+                                                    About 7,900 infinities changed sign and no
+                                                    result changed, for the reason given in
+                                                    section 2 for mutant 8.
+13   sequencer.sv:383, bit 27 of lane 0's word      None, as in section 2 for mutant 14. The lanes'
+     stuck at 0 where it is merged with lane 1's    slot counters run from reset at fixed offsets,
+                                                    so no input brings the two sum windows
+                                                    together.
+1    accumulator_control.sv:125, odd_enable of      None, as in section 2. A reset in the middle of
+     lane 1 without reset                           a pass, which the resets run applies, gives at
+                                                    most one extra load of the odd sums, and the
+                                                    next pass clears them at its first load.
+28   fitter_lane.sv:101, test_mode stuck at 0 in    None, as in section 2 for mutant 29.
+     the clock gate test enable of lane 1's even
+     sums
+===  =============================================  ===============================================
+
+The high_pivot case catches the same inversion in the reciprocal's test for a
+NaN operand (line 67), which the draw did not pick. With that change in a
+scratch copy, a pivot of 1.5 * 2^124 gives a NaN, the solve fails, and the
+pixel ends with ACCEPTED = 1, an offset of 5000 counts and RETRIES = 11 where
+the model gives ACCEPTED = 2, an offset of 5 counts and RETRIES = 10. The
+twelve runs take 12.5 s together at the top and 12.1 s at the lane.

@@ -29,3 +29,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the flip-flops after the floorplan, and the chains are stitched by placement"
+
+# ===============================================================
+# Coverage exclusions
+# ===============================================================
+[[coverage.exclude]]
+module = "lane_control"
+text   = ["default: bist_rdata <= '0;"]
+reason = "bist_sel of a lane is the top's select modulo 6, so it is 0 to 5 and the read-back case never takes its default"

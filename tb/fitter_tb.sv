@@ -237,6 +237,7 @@ module fitter_tb;
   logic [16:0]  response_words [0:255];
   logic [35:0]  beat_words     [0:MAX_BEATS-1];
   logic [127:0] expected_words [0:MAX_PIXELS-1];
+  logic [3:0]   clamp_words    [0:MAX_PIXELS-1];
   int           config_count   = 0;
   int           beat_count     = 0;
   int           pixel_count    = 0;
@@ -262,8 +263,10 @@ module fitter_tb;
       response_words[i] = '1;
     for (int i = 0; i < MAX_BEATS; i++)
       beat_words[i] = '1;
-    for (int i = 0; i < MAX_PIXELS; i++)
+    for (int i = 0; i < MAX_PIXELS; i++) begin
       expected_words[i] = '1;
+      clamp_words[i]    = '1;
+    end
 
     $readmemh({folder, "info.hex"}, info_words);
     if (info_words[2] === '1 || $isunknown(info_words[0]) || $isunknown(info_words[1])) begin
@@ -284,6 +287,7 @@ module fitter_tb;
     $readmemh({folder, "response.hex"}, response_words);
     $readmemh({folder, "beats.hex"}, beat_words);
     $readmemh({folder, "expected.hex"}, expected_words);
+    $readmemh({folder, "clamped.hex"}, clamp_words);
 
     // file checks
     for (int i = 0; i < config_count; i++)
@@ -299,6 +303,9 @@ module fitter_tb;
       if ($isunknown(expected_words[i]) || expected_words[i][127:126] !== 2'b00
           || expected_words[i][LATE_BIT] !== 1'b0)
         fail($sformatf("case %s: expected.hex line %0d missing or not a result", name, i));
+    for (int i = 0; i < pixel_count; i++)
+      if ($isunknown(clamp_words[i]) || clamp_words[i] > 4'd1)
+        fail($sformatf("case %s: clamped.hex line %0d missing or not a flag", name, i));
 
     // framing of the beat list
     in_pixel = 0;
@@ -556,6 +563,7 @@ module fitter_tb;
     longint       stamp;
     int           pixel;
     logic [127:0] expected;
+    logic         clamp;
   } pending_t;
 
   pending_t pending [$];
@@ -690,7 +698,7 @@ module fitter_tb;
       if (cycle - last_stamp_edge < RESULT_SPACING)
         fail($sformatf("pixel %0d: last beat %0d cycles after the previous pixel's", pixel, cycle - last_stamp_edge));
       last_stamp_edge = cycle;
-      pending.push_back('{stamp: cycle, pixel: pixel, expected: expected_words[pixel]});
+      pending.push_back('{stamp: cycle, pixel: pixel, expected: expected_words[pixel], clamp: clamp_words[pixel][0]});
       pending_count = pending.size();
       model_pixels++;
       if (expected_words[pixel][FRAMING_BIT])
@@ -732,6 +740,8 @@ module fitter_tb;
     model_results++;
     if (current_late)
       model_late++;
+    if (current.clamp)
+      model_clamped++;
     result_state = 1;
   endfunction
 
@@ -753,8 +763,9 @@ module fitter_tb;
     d2    = seen[79:64];
     d_min = config_model[config_index(REG_D_MIN)][15:0];
     d_max = config_model[config_index(REG_D_MAX)][15:0];
-    if (d1 == d_min || d1 == d_max || d2 == d_min || d2 == d_max)
-      model_clamped++;
+    if ((d1 == d_min || d1 == d_max || d2 == d_min || d2 == d_max) != current.clamp)
+      fail($sformatf("pixel %0d: clamp flag %0d of the case disagrees with D1 %0d and D2 %0d", current.pixel,
+                     current.clamp, d1, d2));
     result_state    = 0;
     last_beat1_edge = cycle;
     results_done++;
@@ -1269,6 +1280,9 @@ module fitter_tb;
   endtask
 
   // Counters that change only when a result leaves, read between results.
+  // follow_reads counts the results after which they were read.
+  int follow_reads = 0;
+
   task automatic follow_results(input int count);
     int seen;
     int target;
@@ -1283,6 +1297,8 @@ module fitter_tb;
       read_expect(REG_RESULTS, 32'(model_results), "RESULTS after a result");
       read_expect(REG_LATE,    32'(model_late),    "LATE after a result");
       read_expect(REG_CLAMPED, 32'(model_clamped), "CLAMPED after a result");
+      if (results_done == seen)
+        follow_reads++;
     end
   endtask
 
@@ -1826,14 +1842,27 @@ module fitter_tb;
   // Test: bist
   // ---------------------------------------------------------------
 
+  task automatic bist_write_all(input int pass);
+    @(posedge clk);
+    for (int sel = 0; sel < 6 * lanes; sel++)
+      for (int address = 0; address < 256; address++)
+        bist_access(1'b1, sel, address, bist_pattern(sel, address, pass));
+  endtask
+
+  // Reads that the monitor compares with its model of every SRAM.
+  task automatic bist_read(input int first_sel, input int last_sel, input int step);
+    @(posedge clk);
+    for (int sel = first_sel; sel <= last_sel; sel += step)
+      for (int address = 0; address < 256; address++)
+        bist_access(1'b0, sel, address, 64'h0);
+    bist_idle(BIST_LATENCY + 2);
+  endtask
+
   task automatic bist_patterns();
     int sels;
     sels = 6 * lanes;
     for (int pass = 0; pass < 2; pass++) begin
-      @(posedge clk);
-      for (int sel = 0; sel < sels; sel++)
-        for (int address = 0; address < 256; address++)
-          bist_access(1'b1, sel, address, bist_pattern(sel, address, pass));
+      bist_write_all(pass);
 
       // selects past the last lane, and cycles that are no access
       for (int sel = sels; sel < 32; sel++) begin
@@ -1854,13 +1883,60 @@ module fitter_tb;
       @(posedge clk);
       bist_ren   <= #DRIVE_DELAY 1'b1;
       bist_wen   <= #DRIVE_DELAY 1'b0;
-      @(posedge clk);
-
-      for (int sel = 0; sel < sels; sel++)
-        for (int address = 0; address < 256; address++)
-          bist_access(1'b0, sel, address, 64'h0);
-      bist_idle(BIST_LATENCY + 2);
+      bist_read(0, sels - 1, 1);
     end
+  endtask
+
+  task automatic bist_enter(input string what);
+    @(posedge clk);
+    bist_en         <= #DRIVE_DELAY 1'b1;
+    bist_block_from = cycle + 1 + OUTPUT_LAG;
+    wait_status_bit(STATUS_BIST, 1'b1, 2000, what);
+    @(posedge clk);
+    bist_live = 1'b1;
+  endtask
+
+  task automatic bist_leave(input string what);
+    @(posedge clk);
+    bist_live         = 1'b0;
+    bist_en           <= #DRIVE_DELAY 1'b0;
+    reload_block      = 1'b1;
+    reload_model      = 1'b1;
+    response_progress = -1;
+    bist_block_from   = NEVER;
+    wait_status_bit(STATUS_BIST, 1'b0, 2000, what);
+  endtask
+
+  // Every bit of the response words takes both values.
+  function automatic logic [15:0] response_pattern(input int n);
+    return {8'(n) ^ 8'hA5, ~8'(n)};
+  endfunction
+
+  // A response load over AXI4-Lite must reach the response SRAM of every
+  // lane with all 16 bits. Then nothing may write an SRAM while the
+  // fitter is idle: the patterns written in one BIST session must still
+  // be there in the next, after three slots outside BIST mode.
+  task automatic bist_idle_sessions();
+    for (int n = 0; n < 256; n++)
+      write_register(REG_RESPONSE + 12'(4 * n), {16'h5A5A ^ 16'(n), response_pattern(n)}, 4'hF, OKAY);
+    check_status(32'h0, "after the response pattern load");
+    for (int lane = 0; lane < lanes; lane++)
+      for (int n = 0; n < 256; n++)
+        bist_model[6 * lane + 3][n] = {48'h0, response_pattern(n)};
+
+    bist_enter("BIST mode not entered after the response pattern load");
+    bist_read(3, 6 * lanes - 1, 6);
+    bist_write_all(2);
+    bist_idle(1);
+    bist_read(0, 6 * lanes - 1, 1);
+    bist_leave("BIST mode not left after the patterns");
+    check_status(STATUS_RELOAD, "between BIST sessions");
+
+    repeat (3 * 700) @(posedge clk);
+    bist_enter("BIST mode not entered again while idle");
+    bist_read(0, 6 * lanes - 1, 1);
+    bist_leave("BIST mode not left after the idle check");
+    check_status(STATUS_RELOAD, "after the idle check");
   endtask
 
   task automatic test_bist();
@@ -1922,14 +1998,7 @@ module fitter_tb;
     check_counters("in BIST mode");
 
     // leave BIST, reload, fit again
-    @(posedge clk);
-    bist_live       = 1'b0;
-    bist_en         <= #DRIVE_DELAY 1'b0;
-    reload_block    = 1'b1;
-    reload_model    = 1'b1;
-    response_progress = -1;
-    bist_block_from = NEVER;
-    wait_status_bit(STATUS_BIST, 1'b0, 2000, "BIST mode not left");
+    bist_leave("BIST mode not left");
     check_status(STATUS_RELOAD, "after BIST");
     repeat (100) @(posedge clk);
     load_response(1'b0);
@@ -1938,6 +2007,9 @@ module fitter_tb;
     check_counters("after BIST");
     if (model_results != count)
       fail($sformatf("%0d results, expected %0d", model_results, count));
+
+    bist_idle_sessions();
+    check_counters("after the idle BIST sessions");
   endtask
 
   // ---------------------------------------------------------------
@@ -1987,6 +2059,19 @@ module fitter_tb;
     check_counters("after stalls");
     if (late_seen != 0)
       fail($sformatf("%0d results late although res_tready was high at every release", late_seen));
+  endtask
+
+  // The case's flags must hold both values, and CLAMPED must have been
+  // read between every two releases, so that each step is judged alone.
+  task automatic check_clamp_run();
+    int clamped;
+    clamped = 0;
+    for (int i = 0; i < pixel_count; i++)
+      clamped += int'(clamp_words[i][0]);
+    if (clamped == 0 || clamped == pixel_count)
+      fail($sformatf("clamp case holds %0d clamped results of %0d", clamped, pixel_count));
+    if (follow_reads != pixel_count)
+      fail($sformatf("CLAMPED read after %0d of %0d releases", follow_reads, pixel_count));
   endtask
 
   // ---------------------------------------------------------------
@@ -2071,18 +2156,23 @@ module fitter_tb;
     end
   end
 
+  // Single pixels of the extreme run, each with its own configuration
+  string further_cases [0:3] = '{"singular", "large_floor", "infinite_floor", "high_pivot"};
+
   initial begin : run_cases
     wait (test_running);
     if (test_name == "numeric" || test_name == "framing" || test_name == "clamp" || test_name == "extreme") begin
       test_case_run(1'b1);
       if (test_name == "framing" && model_framing == 0)
         fail("framing case holds no framing error");
-      if (test_name == "clamp" && model_clamped == 0)
-        fail("clamp case holds no clamped result");
+      if (test_name == "clamp")
+        check_clamp_run();
       if (test_name == "extreme" && !offset_on_bound())
         fail("extreme case holds no offset on B_MAX");
-      if (test_name == "extreme" && failures == 0)
-        test_second_case("singular");
+      if (test_name == "extreme")
+        foreach (further_cases[i])
+          if (failures == 0)
+            test_second_case(further_cases[i]);
       test_done = 1'b1;
     end
   end
@@ -2150,7 +2240,7 @@ module fitter_tb;
       "numeric":      first_case = "numeric";
       "framing":      first_case = "framing";
       "clamp":        first_case = "clamp";
-      "extreme":      first_case = "extreme";
+      "extreme":      begin first_case = "extreme"; watchdog_limit = 400000; end
       "release":      begin first_case = "workload"; watchdog_limit = 400000; end
       "stalls":       first_case = "small";
       default:        fail($sformatf("unknown test %s", test_name));
