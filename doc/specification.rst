@@ -489,23 +489,25 @@ south  clk, axil_clk, rst_n, axil_rst_n, scan_en, test_mode, scan_in,
 8.3 Sizes
 ---------
 
-The sizes below are derived from the synthesized areas at LANES = 2 (scan
-flip-flops counted) at 62% utilization.
+The sizes below are derived from the synthesized areas at LANES = 2 at 62%
+utilization. Flip-flops are counted as their scan twins, each with the tie
+cell that the floorplan gives its unused reset pin. They hold from the RTL
+freeze (section 11) on.
 
 ===============================  ===============================
 Quantity                         Value
 ===============================  ===============================
-lane outline                     2,085.12 x 706.86 um
+lane outline                     2,105.76 x 721.98 um
 west column (ingest)             60 um
-east column                      763.2 um
+east column                      803.04 um
 channel between the lanes        30.24 um, rows open to buffers
                                  only, for the clock and reset
                                  trunks to the west column
-die                              2,978.88 x 1,489.32 um,
-                                 4.437 mm2
+die                              3,039.36 x 1,519.56 um,
+                                 4.618 mm2
 ===============================  ===============================
 
-The lane's six SRAMs take 298,869 um2 of its 1,473,550 um2. The top's
+The lane's six SRAMs take 298,869 um2 of its 1,498,900 um2 core. The top's
 TopMetal1 straps run over the full length of each lane on the pitch and offset
 of the lane's supply pins and are tied together by a ring in the die margin,
 because the grid generator cuts straps that cross a macro.
@@ -576,13 +578,16 @@ backpressure    res_tready low for one cycle at a release and for 20,000
 axil            writes while busy and while idle, refusals, read and write
                 together
 bist            every SRAM through the BIST port, bist_en raised mid-load and
-                mid-pass, reload after BIST
+                mid-pass, reload after BIST, the response read back, every
+                SRAM unchanged over idle slots
 numeric         all-zero histogram, equal decay seeds, saturated histogram,
                 largest damping step, amplitude clamped at zero
 framing         hist_tlast at beat 64 and at beat 130
-clamp           final decay factors on a clamp bound, CLAMPED counter
+clamp           final decay factors on a clamp bound, clamped and unclamped
+                results in turn on each phase, CLAMPED after every release
 extreme         extreme seeds, an offset above B_MAX, residuals near the clamp
-                bound, all-zero, saturated and random histograms
+                bound, all-zero, saturated and random histograms, damped
+                pivots near 2^124 and 2^128 and infinite
 release         every result one cycle late after random pauses, second beats
                 held to the next release
 stalls          random input gaps and result backpressure outside releases
@@ -594,3 +599,7 @@ beat, the same for every pixel). A solver unit testbench runs requests at the
 five-lane rate of one every 140 cycles and checks every answer and its
 deadline. SVA assertions in the RTL check the solver deadline and the SRAM
 wrappers' quiet cycles around a BIST mode change.
+
+The RTL is frozen at commit 5a954d9, with the sizes of section 8.3. A later
+change to the RTL needs a reason from a sign-off or layout report, a review
+finding or a failing test.

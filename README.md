@@ -44,6 +44,9 @@ counts that set LANES.
 
 ## Status
 
+The RTL is frozen at commit 5a954d9 (runs/rtl_freeze.rst, with the outline
+that 62% utilization gives).
+
 Closed: the specification, interface and review table (doc/), the bit-exact
 reference model and its cases, the RTL of every unit, the testbench (twelve
 runs, passing in Verilator and the four-state simulator), the solver unit
