@@ -2,6 +2,7 @@
 # Makefile : model, bench, layout and sign-off of the fitter
 # ---------------------------------------------------------------
 include flow/flow.mk
+include flow/dft.mk
 include scripts/scripts.mk
 
 PYTHON  ?= python3
@@ -13,7 +14,8 @@ CHECKS  := build/checks
 # ===============================================================
 # The test command of the README. It stops at the first failure.
 .PHONY: test
-test: lock model-check solver-bench xcheck bench coverage mutants early check-floorplan
+test: lock model-check solver-bench xcheck bench coverage mutants early check-floorplan \
+      flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing layout-figures
 
 .PHONY: lock
 lock:
@@ -81,7 +83,8 @@ mutants:
 # Both levels from the netlists to GDS, the sign-off command on each in
 # turn, and the project's own measurements across the hierarchy. Every
 # step runs even when one before it fails, and the target fails at the end.
-SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route equiv
+SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route check-spares \
+                 check-scan-tree scan-sim equiv
 
 .PHONY: signoff
 signoff:

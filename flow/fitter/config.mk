@@ -58,7 +58,19 @@ export MACRO_KEEPOUT_Y      = 1.89
 # the rest of their logic.
 export PLACE_DENSITY         = 0.72
 export TNS_END_PERCENT       = 100
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+
+# Spare cell groups, seeded after global placement and fixed once
+# legalized. The ratio keeps margin over the specification's 2%, since
+# the tree and the repairs still add cell area.
+export SPARE_PITCH           = 150
+export SPARE_MIN_FRACTION    = 0.05
+export SPARE_AREA_RATIO      = 0.025
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_fix.tcl
+
+# Scan chains by placement: four core chains, then the AXI4-Lite chain
+export SCAN_CHAIN_CLOCKS     = clk clk clk clk axil_clk
+export SCAN_STRIP_WIDTH      = 30
 
 # ===============================================================
 # Clock tree and repair

@@ -46,8 +46,21 @@ export MAX_ROUTING_LAYER   = Metal5
 # ===============================================================
 # Placement
 # ===============================================================
-export PLACE_DENSITY       = 0.65
-export TNS_END_PERCENT     = 100
+export PLACE_DENSITY         = 0.65
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+
+# Spare cell groups, seeded after global placement and fixed once
+# legalized. The ratio keeps margin over the specification's 2%, since
+# the tree and the repairs still add cell area.
+export SPARE_PITCH           = 150
+export SPARE_MIN_FRACTION    = 0.05
+export SPARE_AREA_RATIO      = 0.025
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/spare_fix.tcl
+
+# Scan chains by placement, one clock a chain
+export SCAN_CHAIN_CLOCKS     = clk clk clk clk
+export SCAN_STRIP_WIDTH      = 30
 
 # ===============================================================
 # Clock tree and repair
