@@ -83,6 +83,7 @@ mutants:
 # Both levels from the netlists to GDS, the sign-off command on each in
 # turn, and the project's own measurements across the hierarchy. Every
 # step runs even when one before it fails, and the target fails at the end.
+# Each sign-off run records its figures in runs/signoff.csv.
 SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route check-spares \
                  check-scan-tree scan-sim equiv
 
@@ -90,7 +91,7 @@ SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route chec
 signoff:
 	$(MAKE) flow-lane flow-top
 	@status=0; \
-	$(SIGNOFF) run signoff/fitter_lane.toml -j $(FLOW_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/fitter.toml -j $(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/fitter_lane.toml -j $(FLOW_THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/fitter.toml -j $(FLOW_THREADS) --record || status=1; \
 	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) $(step) || status=1;) \
 	exit $$status
