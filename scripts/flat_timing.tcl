@@ -92,19 +92,35 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "the parasitic annotation report was not understood"
 }
-# An input port that drives nothing has no net in sign-off's SPEF
+# A driver with nothing to drive has no net in the parasitics: an unread
+# input port, or the output of a spare cell
+proc drives_nothing {name} {
+    set object [get_ports -quiet $name]
+    if {[llength $object] == 1 && [get_property $object direction] ne "input"} {
+        return 0
+    }
+    if {![llength $object]} {
+        set object [get_pins -quiet $name]
+    }
+    if {[llength $object] != 1} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {![llength $net]} {
+        return 1
+    }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1}
+}
+
 set listed {}
 foreach name [lmap pin [regexp -all -inline -line {^\s+\S+$} $annotation] { string trim $pin }] {
-    set port [get_ports -quiet $name]
-    if {[llength $port] == 1 && [get_property $port direction] eq "input"
-        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
-        continue
+    if {![drives_nothing $name]} {
+        lappend listed $name
     }
-    lappend listed $name
 }
 if {[llength $listed]} {
     fail "[llength $listed] drivers without parasitics or with part of them ($unannotated and $partial\
-          before unread inputs), such as [join [lrange $listed 0 2] {, }]"
+          before drivers of nothing), such as [join [lrange $listed 0 2] {, }]"
 }
 
 # ===============================================================
