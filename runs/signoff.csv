@@ -1,4 +1,21 @@
 name,figure,value
+fitter,bench_cycles,173770
+fitter,bench_lanes,2
+fitter,bench_latency_cycles,18500
+fitter,bench_pixel_cycles,3910.08
+fitter,cell_area_um2,772713
+fitter,core_area_um2,4.42118e+06
+fitter,die_area_um2,4.61849e+06
+fitter,excepted_endpoints,0
+fitter,exceptions,4
+fitter,hold_slack_ns,0.103867
+fitter,lane_cycles_per_pixel,7820.16
+fitter,period_ns,6.451
+fitter,power_mw,147.202
+fitter,setup_slack_ns,0.023634
+fitter,synth_cells,30645
+fitter,timed_endpoints,31054
+fitter,wire_length_um,2.45402e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
