@@ -73,3 +73,23 @@ paths and the reports.
      - 0
      - not recorded
      - route_two_lanes.rst
+   * - 4
+     - fitter_lane
+     - routed, GDS, full sign-off
+     - +0.265 (sign-off +0.027)
+     - 0
+     - +0.101 (sign-off +0.098)
+     - 0
+     - 0
+     - 684,201
+     - signoff_full.rst
+   * - 4
+     - fitter
+     - routed, GDS, full sign-off
+     - +0.364 (sign-off +0.222)
+     - 0
+     - +0.095 (sign-off +0.100)
+     - 0
+     - 0
+     - 779,880
+     - signoff_full.rst

@@ -3,19 +3,19 @@ fitter,bench_cycles,173770
 fitter,bench_lanes,2
 fitter,bench_latency_cycles,18500
 fitter,bench_pixel_cycles,3910.08
-fitter,cell_area_um2,772713
+fitter,cell_area_um2,779880
 fitter,core_area_um2,4.42118e+06
 fitter,die_area_um2,4.61849e+06
 fitter,excepted_endpoints,0
 fitter,exceptions,4
-fitter,hold_slack_ns,0.103867
+fitter,hold_slack_ns,0.10015
 fitter,lane_cycles_per_pixel,7820.16
 fitter,period_ns,6.451
-fitter,power_mw,147.202
-fitter,setup_slack_ns,0.023634
+fitter,power_mw,148.116
+fitter,setup_slack_ns,0.222181
 fitter,synth_cells,30645
 fitter,timed_endpoints,31054
-fitter,wire_length_um,2.45402e+06
+fitter,wire_length_um,2.51394e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
