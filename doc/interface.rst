@@ -37,7 +37,7 @@ res_tdata          out    64         clk         result beat
 res_tvalid         out    1          clk         result beat valid
 res_tlast          out    1          clk         second beat of a result
 res_tready         in     1          clk         assembler ready
-s_axil_*           both   (AXI4-Lite) axil_clk   12-bit address, 32-bit data
+s_axil_*           both   AXI4-Lite  axil_clk    12-bit address, 32-bit data
 bist_en            in     1          clk         BIST mode request
 bist_sel           in     5          clk         SRAM select
 bist_addr          in     8          clk         SRAM word address

@@ -337,20 +337,20 @@ Their port-level form is in the Lifetime Fitter Interface.
 6 Memories
 ==========
 
-All 24 memories are the kit's single-port SRAMs with a BIST port, behind one
+All memories are the kit's single-port SRAMs with a BIST port, behind one
 wrapper module per size. A_DLY is tied high, and A_BIST_CLK takes the lane
 clock. Each lane holds six of them, listed below.
 
-==============  ================================  =====  ======================  ========================
-Memory          Macro                             Count  Written by              Read by
-==============  ================================  =====  ======================  ========================
-histogram slot  RM_IHPSG13_1P_256x16_c2_bm_bist   3      ingest, one bin a cycle accumulator, every cycle
-                                                                                 (each bin twice)
-response        RM_IHPSG13_1P_256x16_c2_bm_bist   1      control, only while     generator, one bin every
-                                                         idle                    two cycles
-curve buffer    RM_IHPSG13_1P_256x64_c2_bm_bist   2      generator, one bin      accumulator, every cycle
-                                                         every two cycles        (each bin twice)
-==============  ================================  =====  ======================  ========================
+==============  ================================  =====  ========================  ========================
+Memory          Macro                             Count  Written by                Read by
+==============  ================================  =====  ========================  ========================
+histogram slot  RM_IHPSG13_1P_256x16_c2_bm_bist   3      ingest, one bin a cycle   accumulator, every cycle
+                                                                                   (each bin twice)
+response        RM_IHPSG13_1P_256x16_c2_bm_bist   1      control, only while       generator, one bin every
+                                                         idle                      two cycles
+curve buffer    RM_IHPSG13_1P_256x64_c2_bm_bist   2      generator, one bin        accumulator, every cycle
+                                                         every two cycles          (each bin twice)
+==============  ================================  =====  ========================  ========================
 
 The SRAM read path sets the clock. Its clock-to-output is 5.15 to 5.3 ns at
 the slow corner against a 6.451 ns period, which leaves about 0.45 ns after

@@ -35,12 +35,12 @@ flow/outline.py derives the outlines from the synthesized netlists of commit
 cell of their reset pin. The layout-figures target measured the floorplans
 of the flow run at that commit as follows.
 
-============  ====================  ==================  ===========
-Level         Outline (um)          Core (um)           Start
-============  ====================  ==================  ===========
-fitter_lane   2,105.76 x 721.98     2,098.08 x 714.42   61.9%
-fitter        3,039.36 x 1,519.56   2,999.04 x 1,474.20 53.2%
-============  ====================  ==================  ===========
+============  ====================  ====================  ===========
+Level         Outline (um)          Core (um)             Start
+============  ====================  ====================  ===========
+fitter_lane   2,105.76 x 721.98     2,098.08 x 714.42     61.9%
+fitter        3,039.36 x 1,519.56   2,999.04 x 1,474.20   53.2%
+============  ====================  ====================  ===========
 
 The die is 4.618 mm2 with an aspect of 2.0002. The top's start figure counts
 its own cells over the core beside the lanes. It lies under 62% because the
