@@ -117,10 +117,11 @@ equiv               lane 1,071 and top 582 compare points equal (17 s and 9 s);
                     a netlist with one AND made an OR is rejected
 ==================  =============================================================
 
-Once, on the top's GDS of commit 5a954d9 with its 640 lane-boundary diodes,
-a stricter copy of the kit's antenna deck, which counts no diode that only a
-higher metal reaches, found no marker in 35 minutes. It was not run again
-on the layout with scan and is not part of make signoff.
+A stricter copy of the kit's antenna deck, which counts no diode that only
+a higher metal reaches, was made at run time from the kit's deck and run on
+the top's GDS twice: at commit 5a954d9 (35 minutes) and on the layout of run
+E (33 minutes). Neither run found a marker. The deck is not part of make
+signoff, and it was not seen to fail on a bad input.
 
 The clock report shows the lanes' SRAMs clocked about 0.95 ns before the
 flip-flops, which gives their read paths useful skew. No report called for

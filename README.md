@@ -76,7 +76,8 @@ Limits of what was run:
 - Neither level checked metal density, which belongs to the chip.
 - A stricter copy of the kit's antenna deck, which counts no diode reached
   only through a higher metal, found no marker on the top's GDS of commit
-  5a954d9 (35 minutes). It is not part of make signoff.
+  5a954d9 nor on that of commit 5bb28b5 (about 35 minutes each). It is not
+  part of make signoff and was not seen to fail on a bad input.
 - The IR sum adds the lane's worst drop to the top's drop at the lane's
   supply pins; the top's worst drop anywhere is given beside it.
 - The scan shift simulation is two-state, from a random start, and checks
