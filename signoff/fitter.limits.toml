@@ -69,6 +69,11 @@ load_ff = 10
 figure = "die_area_um2"
 max = 7000000
 
+# Outline at 62% starting utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4620000
+
 [[goal]]
 figure = "bench_lanes"
 min = 2

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# Outline at 62% starting utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1521000
