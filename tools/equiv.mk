@@ -32,7 +32,10 @@ equiv_options_fitter = -G LANES=$(LANES) --blackbox fitter_lane
 equiv_clocks_fitter  = clk axil_clk
 equiv_synth_fitter   = $(TOP_SYNTH)
 
-equiv_routed = $(call ORFS_RESULTS,$(1))/6_final.v
+# The respin's netlists sit beside the base's, in a flow variant of
+# their own
+EQUIV_VARIANT ?= base
+equiv_routed = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(EQUIV_VARIANT)/6_final.v
 
 # ===============================================================
 # Recipes
