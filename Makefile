@@ -4,6 +4,8 @@
 include flow/flow.mk
 include flow/dft.mk
 include scripts/scripts.mk
+include eco/eco.mk
+include flow/respin.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -14,8 +16,8 @@ CHECKS  := build/checks
 # ===============================================================
 # The test command of the README. It stops at the first failure.
 .PHONY: test
-test: lock model-check solver-bench xcheck bench coverage mutants early check-floorplan \
-      flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing layout-figures
+test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-cross coverage mutants \
+      early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing layout-figures
 
 .PHONY: lock
 lock:

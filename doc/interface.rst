@@ -123,12 +123,20 @@ Beat    Bits     Field               Meaning
 1       59:56    RETRIES             rejected trials, 0 to 11; ACCEPTED + RETRIES = 12
 1       60       LATE                the result left after its release cycle
 1       61       FRAMING             the pixel had a framing error
-1       62       (reserved)          reads as 0
+1       62       CLAMP (respin)      the final D1 or D2 equals D_MIN or D_MAX, reserved
+                                     and read as 0 in the base
 1       63       (reserved)          reads as 0
 ======  =======  ==================  ====================================================
 
 The parameters are those of the last accepted trial. CHI2 is that trial's
 chi-square in FP32, multiplied by 16 and truncated to an integer.
+
+The metal-only respin differs from the base in two ways that are seen here.
+Bit 62 of the second beat carries the clamp flag that CLAMPED counts, so it is
+set exactly for the results that CLAMPED counts. The Neyman weight floor is two
+counts in the respin and one in the base, so a bin of 0 or 1 counts is weighted
+as 2 counts (the Lifetime Fitter Specification, sections 4.3 and 10), and the
+parameters and CHI2 of a pixel with such bins differ between the two.
 
 4.2 Release Timing
 ------------------

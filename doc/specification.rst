@@ -541,18 +541,38 @@ solver sit within one cycle's wire of each other.
 ===============
 
 A metal-only respin will carry two changes, each made by a script on the
-routed base database with base spare cells only.
+routed base database with base spare cells only. The two revisions differ as
+listed below, and are equal in every other respect.
 
-Change 1 raises the Neyman weight floor from one count to two (h' = 2 when
-h < 2). The floor is applied to the count before the reciprocal, as a test of
-its upper bits, in a small module with a registered output, so the change is
-a few gates on each accumulator's weight path. It is made once in the lane's
-database, which every lane shares.
+==========================  ==========================  ==========================
+Item                        Base                        Respin
+==========================  ==========================  ==========================
+count floor                 h' = 1 when h = 0           h' = 2 when h < 2
+weight g of h = 0 and 1     16,776,960 (2^-24)          8,388,480 (2^-24)
+second beat, bit 62         reserved, 0                 clamp flag of the result
+CLAMPED                     counts flagged results      unchanged
+==========================  ==========================  ==========================
+
+Change 1 raises the Neyman weight floor from one count to two. The floor is
+applied to the count before the reciprocal, as a test of its upper bits, in a
+small module with a registered output, so the change is a few gates on each
+accumulator's weight path. For h' = 2 the reciprocal reads the same table
+entry as for h' = 1 with k = 1, so the weight is exactly half the base's. The
+change is made once in the lane's database, which every lane shares.
 
 Change 2 sets result bit 62 of the second beat when a final decay factor lies
 on a clamp bound. Each release entry already carries that flag, which the
 CLAMPED counter counts at release, so the change is one spare flip-flop as the
-bit's output register and a few gates of beat select.
+bit's output register and a few gates of beat select. Bit 62 is therefore set
+exactly for the results that CLAMPED counts.
+
+The respin's RTL, reference model, testbench and cases are the base's with one
+patch for each change, applied to a copy so that the base still rebuilds
+unchanged. Its numeric case adds a pixel whose bins of 0 and 1 counts move the
+fitted parameters under the floor of two, and its testbench compares bit 62
+with the clamp flag of every result. The base testbench fails on the base RTL
+with either change alone, in its numeric run for change 1 and in its clamp
+run for change 2.
 
 11 Verification
 ===============
