@@ -512,6 +512,31 @@ TopMetal1 straps run over the full length of each lane on the pitch and offset
 of the lane's supply pins and are tied together by a ring in the die margin,
 because the grid generator cuts straps that cross a macro.
 
+At the start of layout the block holds 2,591,754 um2 of cells and SRAMs, which
+is 58.6% of the top's 4,421,185 um2 core. Each lane holds 928,468 um2, or
+61.9% of its own core, and the top's own cells take 734,817 um2. The parts of
+the top's core are listed below, as measured on the floorplans of both levels.
+The ingest figure counts the cells of the ingest region's group, and the east
+figure the other cells of the top.
+
+=============================  ============  =====  ===========================
+Part of the top's core         Area (um2)    Share  Cells over the part
+=============================  ============  =====  ===========================
+lane outlines (2)              3,040,633     68.8%  61.9% of each lane's core
+channel between the lanes      63,678        1.4%   buffers only
+channels beside the lanes (2)  44,580        1.0%   not counted
+ingest column, 60 um           88,452        2.0%   15.0%
+east column, 803.04 um         1,183,842     26.8%  61.0%
+=============================  ============  =====  ===========================
+
+The top's own start figure of 53.2% is taken over the core less the lane
+outlines, and 196,710 um2 of that remainder is the three channels and the
+ingest column. The channels have fixed widths of eight and four rows and are
+not sized by cell area. The ingest column has its least width of 60 um, of
+which the ingest fills 15.0%. The east column is at 61.0% because the 2:1 die
+sets its width at 803.04 um, a little over the 789.5 um that its cells need at
+62%. Over the east column alone the top's own cells would stand at 62.1%.
+
 9 Timing Budgets
 ================
 
@@ -565,6 +590,14 @@ on a clamp bound. Each release entry already carries that flag, which the
 CLAMPED counter counts at release, so the change is one spare flip-flop as the
 bit's output register and a few gates of beat select. Bit 62 is therefore set
 exactly for the results that CLAMPED counts.
+
+A change is counted in spare cells taken from the base, each gate once. A
+lane change is made once in the lane's layout and placed LANES times, so its
+count is the gates of one lane times LANES. Change 1 must use fewer than 30
+gates in all and no flip-flop. Change 2 must use fewer than 20 gates and one
+spare flip-flop, which stays on its clock and in its scan chain. No base
+cell is added, moved, resized or removed, and the layers below Metal1 do not
+change.
 
 The respin's RTL, reference model, testbench and cases are the base's with one
 patch for each change, applied to a copy so that the base still rebuilds

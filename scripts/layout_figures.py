@@ -3,8 +3,12 @@
 # layout_figures.py : utilization, outline and pins of both levels
 # ---------------------------------------------------------------
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow'))
+from outline import CHANNEL
 
 # ===============================================================
 # Rules of the specification
@@ -24,6 +28,7 @@ TOP_EDGES = [
 ]
 
 FILL = re.compile(r'sg13g2_(fill|decap)')
+PLAIN_FLOP = re.compile(r'^sg13g2_dfrbp')
 
 
 # ===============================================================
@@ -88,6 +93,7 @@ class Layout:
 
         count, text = section(content, 'COMPONENTS', path)
         self.components = []
+        self.placed = {}
         for entry in text.split(';'):
             match = re.match(r'\s*-\s+(\S+)\s+(\S+)', entry)
             if not match:
@@ -95,7 +101,11 @@ class Layout:
             name, master = match.groups()
             if master not in sizes:
                 raise ValueError(f'{path}: {name} is a {master}, which is in no LEF')
-            self.components.append((name.replace('\\', ''), master))
+            name = name.replace('\\', '')
+            self.components.append((name, master))
+            place = re.search(r'\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', entry)
+            if place:
+                self.placed[name] = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3))
         if len(self.components) != count:
             raise ValueError(f'{path}: {len(self.components)} components read of {count}')
 
@@ -110,6 +120,20 @@ class Layout:
                 (int(place.group(1)) / units, int(place.group(2)) / units) if place else None
         if len(entries) != count:
             raise ValueError(f'{path}: {len(entries)} pins read of {count}')
+
+        self.regions = {}
+        match = re.search(r'^REGIONS\s+\d+\s*;(.*?)^END REGIONS', content, re.M | re.S)
+        for name, *box in re.findall(r'-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)',
+                                     match.group(1) if match else ''):
+            self.regions[name] = tuple(int(value) / units for value in box)
+        self.groups = {}
+        match = re.search(r'^GROUPS\s+\d+\s*;(.*?)^END GROUPS', content, re.M | re.S)
+        for entry in (match.group(1).split(';') if match else []):
+            words = entry.split()
+            if len(words) >= 2 and words[0] == '-':
+                end = words.index('+') if '+' in words else len(words)
+                region = words[end + 2] if words[end + 1:end + 2] == ['REGION'] else None
+                self.groups[words[1]] = (region, {word.replace('\\', '') for word in words[2:end]})
 
     def width(self):
         return self.die[2] - self.die[0]
@@ -191,6 +215,80 @@ def utilization(table, level, start, final, sizes, blocks):
             table.row(level, f'final, with fill{beside}', f'{100.0 * (cells + fill) / core:.1f}%', '', None)
 
 
+def start_cells(layout, sizes, blocks, inside=None):
+    """Start area of the cells and SRAMs, as the outline counts it.
+
+    A flop that is not yet a scan flop counts as its scan twin with the
+    tie cell of its reset pin.
+    """
+    area = 0.0
+    for name, master in layout.components:
+        if master in blocks or FILL.match(master) or (inside is not None and name not in inside):
+            continue
+        twin = master.replace('sg13g2_', 'sg13g2_s', 1)
+        if PLAIN_FLOP.match(master) and twin in sizes:
+            area += sizes[twin][0] * sizes[twin][1] + sizes['sg13g2_tiehi'][0] * sizes['sg13g2_tiehi'][1]
+        else:
+            area += sizes[master][0] * sizes[master][1]
+    return area
+
+
+def block_utilization(table, lane, top, sizes, blocks):
+    """Cells and SRAMs of both levels over the top's core, and the strips that hold few cells."""
+    left, bottom, right, upper = top.core
+    core_height = upper - bottom
+    lanes = []
+    for name, master in top.components:
+        if master in blocks:
+            if name not in top.placed:
+                raise ValueError(f'{top.path}: lane {name} is not placed')
+            x, y, _ = top.placed[name]
+            width, height = sizes[master]
+            lanes.append((x, y, x + width, y + height))
+    if not lanes:
+        raise ValueError(f'{top.path}: no lane instance')
+    lanes.sort(key=lambda box: box[1])
+
+    lane_cells = start_cells(lane, sizes, blocks)
+    top_cells = start_cells(top, sizes, blocks)
+    core = top.core_area()
+    lane_outlines = sum((box[2] - box[0]) * (box[3] - box[1]) for box in lanes)
+    between = sum((min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, b[1] - a[3]) for a, b in zip(lanes, lanes[1:]))
+    west_width = min(box[0] for box in lanes) - left
+    east_width = right - max(box[2] for box in lanes)
+    column = (west_width - CHANNEL) * core_height
+    side_channels = 2 * CHANNEL * core_height
+
+    # Cells of the groups whose region lies west of the lanes
+    west_names = set()
+    for region, members in top.groups.values():
+        box = top.regions.get(region)
+        if box and box[2] <= min(lane[0] for lane in lanes) + 1e-6:
+            west_names |= members
+    west_cells = start_cells(top, sizes, blocks, west_names)
+
+    def share(part, whole):
+        return f'{100.0 * part / whole:.1f}%'
+
+    block = len(lanes) * lane_cells + top_cells
+    table.row('block', f'start, {len(lanes)} lanes and top over the core', share(block, core), '', None)
+    table.row('block', 'cells and SRAMs of the lanes', f'{len(lanes)} x {lane_cells:,.0f} um2', '', None)
+    table.row('block', 'cells of the top', f'{top_cells:,.0f} um2', '', None)
+    table.row('block', 'top core', f'{core:,.0f} um2', '', None)
+    east = (east_width - CHANNEL) * core_height
+    strips = [
+        ('lane outlines',                                 lane_outlines),
+        ('channels between the lanes',                    between),
+        (f'ingest column, {west_width - CHANNEL:.2f} um', column),
+        (f'channels beside the lanes, {CHANNEL:.2f} um',  side_channels),
+        (f'east column, {east_width - CHANNEL:.2f} um',   east),
+    ]
+    for name, area in strips:
+        table.row('block', name, f'{area:,.0f} um2, {share(area, core)}', '', None)
+    table.row('block', 'ingest cells over the ingest column', share(west_cells, column), '', None)
+    table.row('block', 'other top cells over the east column', share(top_cells - west_cells, east), '', None)
+
+
 def outline(table, level, layout, limits):
     width, height = layout.width(), layout.height()
     area = width * height / 1e6
@@ -262,6 +360,11 @@ def main():
         utilization(table, 'fitter', layouts['top start'], layouts['top final'], sizes, blocks)
         outline(table, 'fitter', layouts['top final'], limits=True)
         pin_edges(table, 'fitter', layouts['top final'], TOP_EDGES)
+        try:
+            block_utilization(table, layouts['lane start'], layouts['top start'], sizes, blocks)
+        except (KeyError, ValueError) as error:
+            table.say(f'layout_figures: FAIL {error}')
+            return 1
 
         table.say()
         table.say(f"layout_figures: {'FAIL' if table.misses else 'PASS'} ({table.misses} missed)")

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# scripts.mk : flat timing, clock trees, IR sum and layout figures
+# scripts.mk : cross-level measurements and respin checks
 # ---------------------------------------------------------------
 REPORTS       ?= $(PROJECT_ROOT)/build/reports
 SIGNOFF_BUILD ?= $(PROJECT_ROOT)/build/signoff
@@ -114,3 +114,123 @@ layout-figures:
 	    --top-start $(call floorplan_def,fitter) --top-final $(TOP_RESULTS)/6_final.def \
 	    --lef $(PICTURE_LEFS) $(LANE_VIEWS) --lane-pins flow/fitter_lane/pins.tcl \
 	    --report $(REPORTS)/layout_figures.txt
+
+# ===============================================================
+# Metal-only respin
+# ===============================================================
+# A level's two revisions by the flow's revision folders. The XOR needs
+# the layout tool's Python module.
+BASE_REVISION   ?= base
+RESPIN_REVISION ?= respin
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+XOR_THREADS     ?= 4
+ECO_REPORTS     := $(REPORTS)/eco
+revision_file    = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3)
+
+# Limits of the two changes. The lane's gates count once for every lane.
+ECO_LANE_GATES  := 29
+ECO_LANE_FLOPS  := 0
+ECO_TOP_GATES   := 19
+ECO_TOP_FLOPS   := 1
+
+xor_run  = $(LAYOUT_PYTHON) scripts/xor_below_metal1.py --threads $(XOR_THREADS) --base $(1) --respin $(2)
+eco_lane = $(PYTHON) scripts/count_eco_gates.py --base $(1) --respin $(2) \
+               --max-gates $(ECO_LANE_GATES) --copies $(or $(3),$(LANES)) --flops $(ECO_LANE_FLOPS)
+eco_top  = $(PYTHON) scripts/count_eco_gates.py --base $(1) --respin $(2) \
+               --max-gates $(ECO_TOP_GATES) --flops $(ECO_TOP_FLOPS)
+
+# The report is printed before the exit status is passed on
+report_run = $(1) > $(2); status=$$?; cat $(2); exit $$status
+
+.PHONY: xor-lane xor-top eco-gates-lane eco-gates-top
+xor-lane:
+	mkdir -p $(ECO_REPORTS)
+	@$(call report_run,$(call xor_run,$(call revision_file,fitter_lane,$(BASE_REVISION),6_final.gds),\
+	    $(call revision_file,fitter_lane,$(RESPIN_REVISION),6_final.gds)),$(ECO_REPORTS)/xor_lane.txt)
+
+xor-top:
+	mkdir -p $(ECO_REPORTS)
+	@$(call report_run,$(call xor_run,$(call revision_file,fitter,$(BASE_REVISION),6_final.gds),\
+	    $(call revision_file,fitter,$(RESPIN_REVISION),6_final.gds)),$(ECO_REPORTS)/xor_top.txt)
+
+eco-gates-lane:
+	mkdir -p $(ECO_REPORTS)
+	@$(call report_run,$(call eco_lane,$(call revision_file,fitter_lane,$(BASE_REVISION),6_final.v),\
+	    $(call revision_file,fitter_lane,$(RESPIN_REVISION),6_final.v)),$(ECO_REPORTS)/eco_gates_lane.txt)
+
+eco-gates-top:
+	mkdir -p $(ECO_REPORTS)
+	@$(call report_run,$(call eco_top,$(call revision_file,fitter,$(BASE_REVISION),6_final.v),\
+	    $(call revision_file,fitter,$(RESPIN_REVISION),6_final.v)),$(ECO_REPORTS)/eco_gates_top.txt)
+
+# ===============================================================
+# Respin check self-tests
+# ===============================================================
+# The base lane's GDS against copies with one front-end change each,
+# which must fail with the expected message, and against a plain copy,
+# which must pass. The base is copied first, since the flow rewrites it.
+XOR_SELFTEST := $(ECO_REPORTS)/xor_selftest
+XOR_EDITS    := add-shape move-instance widen-gate drop-layer empty-macro
+
+xor_expected_add-shape     := Activ.drawing  *1/0  *[0-9]*  *[0-9]*  *[1-9]
+xor_expected_move-instance := FAIL, [0-9]* layers differ
+xor_expected_widen-gate    := GatPoly.drawing  *5/0  *[0-9]*  *[0-9]*  *[1-9]
+xor_expected_drop-layer    := FAIL, layer pSD.drawing (14/0) is in the base only
+xor_expected_empty-macro   := cell RM_IHPSG13_1P_[0-9a-z_]* holds [0-9]* shapes below Metal1 in the base and 0 in the respin
+xor_expected_truncated     := FAIL, .* cannot be read
+
+.PHONY: xor-selftest
+xor-selftest:
+	mkdir -p $(XOR_SELFTEST)
+	cp $(call revision_file,fitter_lane,$(BASE_REVISION),6_final.gds) $(XOR_SELFTEST)/base.gds
+	cp $(XOR_SELFTEST)/base.gds $(XOR_SELFTEST)/copy.gds
+	$(call xor_run,$(XOR_SELFTEST)/base.gds,$(XOR_SELFTEST)/copy.gds) > $(XOR_SELFTEST)/copy.log \
+	    || (cat $(XOR_SELFTEST)/copy.log; false)
+	tail -1 $(XOR_SELFTEST)/copy.log
+	$(foreach edit,$(XOR_EDITS),\
+	    $(LAYOUT_PYTHON) tests/gds_edit.py $(edit) --input $(XOR_SELFTEST)/base.gds --output $(XOR_SELFTEST)/$(edit).gds && \
+	    ! $(call xor_run,$(XOR_SELFTEST)/base.gds,$(XOR_SELFTEST)/$(edit).gds) > $(XOR_SELFTEST)/$(edit).log && \
+	    grep -q "$(xor_expected_$(edit))" $(XOR_SELFTEST)/$(edit).log && \
+	    echo "$(edit): $$(grep -m1 "$(xor_expected_$(edit))" $(XOR_SELFTEST)/$(edit).log)" &&) true
+	head -c 4000000 $(XOR_SELFTEST)/base.gds > $(XOR_SELFTEST)/truncated.gds
+	! $(call xor_run,$(XOR_SELFTEST)/base.gds,$(XOR_SELFTEST)/truncated.gds) > $(XOR_SELFTEST)/truncated.log
+	grep "$(xor_expected_truncated)" $(XOR_SELFTEST)/truncated.log
+	rm -f $(XOR_SELFTEST)/*.gds
+
+# Spare rewiring by the edit rules of tests/cases/eco_count on copies of
+# the base netlists. Each case must pass or fail as named, a failure with
+# the expected message. The lane cases are written for two lanes, so they
+# count two copies whatever LANES is.
+ECO_SELFTEST := $(ECO_REPORTS)/eco_gates_selftest
+ECO_CASES    := tests/cases/eco_count
+
+# The copy is made first, so that a case that must fail fails only in the
+# count
+eco_copy = $(PYTHON) tests/netlist_edit.py --input $(call revision_file,$(1),$(BASE_REVISION),6_final.v) \
+               --output $(ECO_SELFTEST)/$(2).v --rules $(foreach rules,$(3),$(ECO_CASES)/$(rules).rules)
+eco_case = $(call eco_$(3),$(call revision_file,$(1),$(BASE_REVISION),6_final.v),$(ECO_SELFTEST)/$(2).v,2) \
+               > $(ECO_SELFTEST)/$(2).log
+
+.PHONY: eco-gates-selftest
+eco-gates-selftest:
+	mkdir -p $(ECO_SELFTEST)
+	$(call eco_copy,fitter_lane,lane_within,lane_within)
+	$(call eco_case,fitter_lane,lane_within,lane) || (cat $(ECO_SELFTEST)/lane_within.log; false)
+	grep -x "count_eco_gates: 14 gates a copy, 2 copies, 28 in all (at most 29), 0 spare flops (exactly 0)" \
+	    $(ECO_SELFTEST)/lane_within.log
+	$(call eco_copy,fitter_lane,lane_one_more,lane_within lane_one_more)
+	! $(call eco_case,fitter_lane,lane_one_more,lane)
+	grep -x "count_eco_gates: 15 gates a copy times 2 is 30, over 29" $(ECO_SELFTEST)/lane_one_more.log
+	$(call eco_copy,fitter,top_within,top_within)
+	$(call eco_case,fitter,top_within,top) || (cat $(ECO_SELFTEST)/top_within.log; false)
+	grep -x "count_eco_gates: 3 gates a copy, 1 copies, 3 in all (at most 19), 1 spare flops (exactly 1)" \
+	    $(ECO_SELFTEST)/top_within.log
+	$(call eco_copy,fitter,top_clock,top_within top_clock)
+	! $(call eco_case,fitter,top_clock,top)
+	grep "count_eco_gates: spare flop spare_19_5_flop_0: CLK moved" $(ECO_SELFTEST)/top_clock.log
+	sed 's/^ sg13g2_inv_1 spare_5_2_inv_0 / sg13g2_inv_2 spare_5_2_inv_0 /' \
+	    $(call revision_file,fitter_lane,$(BASE_REVISION),6_final.v) > $(ECO_SELFTEST)/lane_master.v
+	! $(call eco_lane,$(call revision_file,fitter_lane,$(BASE_REVISION),6_final.v),$(ECO_SELFTEST)/lane_master.v,2) \
+	    > $(ECO_SELFTEST)/lane_master.log
+	grep "count_eco_gates: spare spare_5_2_inv_0 changed its master" $(ECO_SELFTEST)/lane_master.log
+	rm -f $(ECO_SELFTEST)/*.v
