@@ -130,3 +130,17 @@ equiv-negative: equiv-lane-reference
 	    test $$? -eq 1 || (tail -3 negative.out; false)
 	$(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/fitter_lane/negative.json \
 	    --label "fitter_lane negative" --expect NOT-EQUIVALENT --code 1 --summary $(EQUIV_BUILD)/fitter_lane/negative.txt
+
+# ===============================================================
+# Respin
+# ===============================================================
+# The respin's synthesized and routed netlists of both levels against
+# the patched RTL of their level, in a build folder of their own
+EQUIV_RESPIN_BUILD = $(PROJECT_ROOT)/build/equiv_respin
+
+.PHONY: equiv-respin
+equiv-respin: respin-synth
+	$(MAKE) --no-print-directory equiv-lane-synth equiv-lane-routed equiv-top-synth equiv-top-routed \
+	    EQUIV_VARIANT=$(RESPIN) EQUIV_BUILD=$(EQUIV_RESPIN_BUILD) \
+	    LANE_RTL="$(call respin_files,designs/fitter_lane.json)" TOP_RTL="$(call respin_files,design.json)" \
+	    LANE_SYNTH=$(RESPIN_SYNTH)/fitter_lane/fitter_lane.v TOP_SYNTH=$(RESPIN_SYNTH)/fitter/fitter.v
