@@ -6,6 +6,7 @@ include flow/dft.mk
 include scripts/scripts.mk
 include eco/eco.mk
 include flow/respin.mk
+include flow/views.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
