@@ -403,6 +403,54 @@ cycles and 4 axil_clk cycles) cover the boundary registers, the lane port
 registers and the SRAM wrappers' mode registers. The behaviour of every port
 during each reset is given in the Lifetime Fitter Interface, section 7.
 
+Each control register takes its reset value at the first edge of its clock at
+which its reset is low and holds it until the first edge at which the reset is
+high. The control registers of each unit and their reset values are listed
+below. Configuration registers and counters reset to the values of the
+Lifetime Fitter Interface, section 5.2, and all other registers hold data and
+have no reset.
+
+==============  ==========================================================  ==========================
+Unit            Control registers                                           Reset value
+==============  ==========================================================  ==========================
+generator       busy, step, resp_rd_en, resp_rd_addr, read_pending,         0
+                data_ready, load, state_valid, curve_wr_en, curve_wr_addr
+accumulator     active, tick, hist_rd_en, hist_rd_addr, curve_rd_en,        0
+                curve_rd_addr, pipe_enable, even_enable, odd_enable,
+                pair_enable, clear_even, clear_late, word, sum_valid
+lane control    input registers of the commands, writes and BIST access,    0
+                gen_enabled, gen_phase, acc_slot, gen_start, par_word,
+                bist_read_1, bist_read_2, bist_rdata, sum_valid
+lane control    offset                                                      0x3FF (idle)
+SRAM wrapper    quiet_before, quiet_after, bist_mode                        0
+ingest          tready, pixel_open, dropping, beat, lane, slot, slot_used,  0
+                the claim, high_pending, filling, hist_wr_valid
+ingest          gap                                                         255
+sequencer       start_ready, start_phase, the sum, solve, answer, move and  0
+                result stages, decide, accept, solving, slot_release, busy
+lane scheduler  slot_count                                                  699 - floor(700 l / LANES)
+                                                                            in lane l
+lane scheduler  gen_phase                                                   1
+lane scheduler  slot commands, seed_index, seed_phase_q, par_valid,         0
+                par_phase
+pixel state     pending, active, done, trial, slot, framing                 0
+solver          held_valid and the answer register, each core's busy,       0
+                program_counter and step, the converters' valid stages
+result output   now, entry_full, res_tvalid, res_tlast, the count events,   0
+                overdue, and the release queue's head, tail, valid and due
+control         answer, resp_wr_valid, load_next                            0
+control         reload                                                      1
+control         AXI4-Lite slave's ready, request and response registers,    0
+                by axil_rst_n
+BIST access     enable_seen, lane_bist_en, bist_active, bist_exit,          0
+                wait_count, the lane access registers, bist_rdata
+==============  ==========================================================  ==========================
+
+Every clock gate enable is decoded from these registers and rst_n, so it
+holds one value from the first clk edge at which rst_n is low until rst_n
+rises. The solver cores' gates are open in that time, so that the cores'
+registers take their reset.
+
 7.3 Test
 --------
 

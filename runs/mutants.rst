@@ -379,3 +379,95 @@ scratch copy, a pivot of 1.5 * 2^124 gives a NaN, the solve fails, and the
 pixel ends with ACCEPTED = 1, an offset of 5000 counts and RETRIES = 11 where
 the model gives ACCEPTED = 2, an offset of 5 counts and RETRIES = 10. The
 twelve runs take 12.5 s together at the top and 12.1 s at the lane.
+
+10 Fifth Round
+==============
+
+The fifth round added tests for the two survivors that follow from the
+Lifetime Fitter Specification. Mutant 28 holds the test enable of lane 1's
+even-sum clock gate at scan_en, so that gate stops the clock while test_mode
+is high and scan_en low. Mutant 1 removes the reset of odd_enable in lane 1.
+Both are reached only from inside the design. The sign-off's design check
+allows the testbench of design.json to drive and read the ports only (its item
+bench/inside fails on 22 bind statements in that testbench), so the checks
+stand in tb/fitter_tb_checks.sv, which is compiled with the testbench as a
+second testbench of the same top (Lifetime Fitter Testbench, section 4). The
+sign-off counts such a testbench in the mutant and coverage checks when the
+configuration lists it as an extra bench, but never at a release.
+
+The testbench of design.json changed in two places, which serve both
+testbenches. Every run holds test_mode high in cycles 3 to 6 of the reset from
+time 0, and the resets run ends with rst_n at eight instants while every pixel
+is in fit, four instants 350 cycles apart, each at both parities of the bin.
+The second testbench adds a check at every clock gate cell that the gated
+clock follows clk while test_mode is high, a check that the enable of every
+clock gate holds one value while rst_n is low, and a check that every
+control register of the table in the Lifetime Fitter Specification, section
+7.2, holds its reset value in every reset cycle and in the first cycle after
+it.
+
+The figures below come from ``signoff run signoff/fitter.toml --only mutants
+-j 4`` before the changes and after them, and from the same command on a
+configuration that includes signoff/fitter.toml and adds the second
+testbench as an extra bench with the single run ``+test=resets
++verilator+rand+reset+2 +verilator+seed+1``. The lane's figures come from
+``signoff run signoff/fitter_lane.toml --only mutants -j 4`` after the
+changes, and its earlier figures from section 6. All draws are unchanged.
+
+===========  ==============  ========  ========  ==================  ========
+Level        Draw            Before    After     Second testbench    Bar
+===========  ==============  ========  ========  ==================  ========
+fitter       all modules     25 of 30  25 of 30  27 of 30            26 of 30
+fitter       control logic   19 of 20  19 of 20  19 of 20            14 of 20
+fitter_lane  all modules     26 of 30  26 of 30  (not run)           26 of 30
+fitter_lane  control logic   17 of 20  17 of 20  (not run)           14 of 20
+===========  ==============  ========  ========  ==================  ========
+
+The top's bar is met only with the second testbench, and the sign-off reports
+that the bench of design.json alone, which is what binds at a release, still
+catches 25 of 30. The twelve runs take 14.8 s together at the top and 15.7 s
+at the lane, and the run of the second testbench about 1 s. The survivors of
+the top's first check are listed below, with the run that now catches each
+one or the reason that no run can.
+
+===  =============================================  ===============================================
+No.  Mutant                                         Run or reason
+===  =============================================  ===============================================
+28   fitter_lane.sv:101, test_mode stuck at 0 in    resets, second testbench, as any of its runs.
+     the clock gate test enable of lane 1's even    In the reset from time 0, the cell of lane 1's
+     sums                                           u_gate_even gives no gated edge in cycles 3 to
+                                                    6, where the cell check requires one. The bench
+                                                    of design.json cannot reach it, as in section 2
+                                                    for mutant 29.
+1    accumulator_control.sv:125, odd_enable of      resets, second testbench. The first reset in fit
+     lane 1 without reset                           that comes in a cycle before a load of lane 1's
+                                                    odd sums leaves odd_enable high in the first
+                                                    reset cycle. The register check of
+                                                    accumulator_control and the enable check of the
+                                                    cell of u_gate_odd both fail there. The ports
+                                                    show nothing, as in section 2.
+4    fp32_fma.sv:98, inf_sign_m stuck at 1          None, as in section 9.
+13   sequencer.sv:383, bit 27 of lane 0's word      None, as in section 9.
+     stuck at 0 where it is merged with lane 1's
+29   fp32_recip.sv:69, bit 2 of the exponent        None, as in section 9.
+     inverted in the test for an infinite pivot
+===  =============================================  ===============================================
+
+The control draw's survivor 106 is that of section 6. The lane's survivors
+are those of section 7 (4, 9, 19 and 22 of all modules, 95, 96 and 99 of the
+control logic). The lane's mutants are placed in the flattened lane 0, where
+the register checks, bound by module name, judge nothing.
+
+Each new check was seen to fail on a bad input, and every run passes without
+one, in Verilator and in the four-state simulator. A scratch copy of
+fitter_lane.sv with the test enable driven by scan_en alone fails every run at
+the clock gate cells of both lanes. A scratch copy of accumulator_control.sv
+whose reset branch loads odd_enable as the functional branch does fails both
+resets runs at both checks, in both lanes. A scratch copy with one control
+register of every unit given the wrong reset value fails at every bound
+register check. The sign-off's mutated netlist of the top, with the second
+testbench, fails the resets runs with mutant 1 and every run with mutant 28,
+and passes every run with no mutant. The register checks are bound into the
+RTL modules by name and judge nothing in a flattened netlist, so in the
+mutant check only the checks at the clock gate cells, which keep their names,
+take effect.

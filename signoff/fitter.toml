@@ -39,6 +39,15 @@ sdc  = ["constraints/fitter.sdc"]
 name = "shift"
 sdc  = ["constraints/fitter_shift.sdc"]
 
+# Checks bound into the design: the state of every control register in
+# and after each reset, and every clock gate passing the clock in test
+# mode. They reach inside the design, which the design.json bench may
+# not, so they run as a bench of their own.
+[[extra_bench]]
+top      = "fitter_tb"
+files    = ["tb/fitter_tb_checks.sv", "tb/fitter_tb.sv"]
+plusargs = ["+test=resets +verilator+rand+reset+2 +verilator+seed+1"]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -116,13 +116,16 @@ module fitter_tb;
   logic        bist_ren;
   logic [63:0] bist_rdata;
 
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+
   fitter dut (
     .clk            (clk),
     .axil_clk       (axil_clk),
     .rst_n          (rst_n),
     .axil_rst_n     (axil_rst_n),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        ('0),
     .scan_out       (),
     .hist_tdata     (hist_tdata),
@@ -190,6 +193,20 @@ module fitter_tb;
 
   always @(negedge axil_clk)
     axil_cycle <= axil_cycle + 1;
+
+  // ---------------------------------------------------------------
+  // Test mode in the reset from time 0
+  // ---------------------------------------------------------------
+
+  // Every clock gate must pass clk while test_mode is high, which the
+  // checks at the clock gate cells judge in cycles 3 to 6. test_mode falls
+  // two cycles before rst_n, so the cycles after the reset are functional.
+  initial begin : test_mode_window
+    repeat (2) @(posedge clk);
+    test_mode <= #DRIVE_DELAY 1'b1;
+    repeat (4) @(posedge clk);
+    test_mode <= #DRIVE_DELAY 1'b0;
+  end
 
   // ---------------------------------------------------------------
   // Failures and random numbers
@@ -1623,6 +1640,38 @@ module fitter_tb;
     reset_pulse(1'b1, 1'b1, CORE_RESET_MIN, 1'b0);
     read_expect(REG_ID, ID_VALUE, "ID read in the first cycle after both resets");
     check_reset_values("after both resets");
+
+    resets_in_fit(first_pixels);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets spread over the slots of a fit
+  // ---------------------------------------------------------------
+
+  // rst_n falls at four instants 350 cycles apart while every pixel is in
+  // fit, each at both parities of the bin. A lane that holds a pixel runs
+  // an accumulator pass of more than 500 cycles at least once every 1,400,
+  // so some instant cuts a pass in each such lane. No AXI4-Lite access may
+  // come between the status read and the reset, because it would align
+  // the instant to axil_clk and lose the odd parity.
+  localparam int FIT_RESETS      = 8;
+  localparam int FIT_RESET_START = 1500;
+  localparam int FIT_RESET_STEP  = 350;
+
+  task automatic resets_in_fit(input int pixels);
+    for (int spot = 0; spot < FIT_RESETS; spot++) begin
+      reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 1'b0);
+      load_response(1'b0);
+      send_pixels(0, pixels);
+      wait_source_done(8 * RESULT_SPACING * pixels + 4000);
+      check_status(STATUS_BUSY, $sformatf("before reset %0d in fit", spot));
+      repeat (FIT_RESET_START + FIT_RESET_STEP * (spot / 2) + spot % 2) @(posedge clk);
+      rst_n <= #DRIVE_DELAY 1'b0;
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      rst_n <= #DRIVE_DELAY 1'b1;
+    end
+    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 1'b0);
+    check_reset_values("after the resets in fit");
   endtask
 
   // ---------------------------------------------------------------
