@@ -498,6 +498,14 @@ fitter       Metal2-Metal5  Metal1 rails, TopMetal1 straps on the lanes' pitch a
 
 TopMetal2 belongs to the chip's top level and is never used.
 
+The lane's abstract gives every signal pin the gate area of all cell inputs
+on its net and the diffusion area of its drivers and antenna diodes, summed
+from the cell views. A gate area is given on the pin's layer and a diffusion
+area on the highest layer that the net reaches inside the lane, so the top
+counts the gates as early and the diffusion as late as they can be joined.
+The top's antenna check and repair judge the nets across the lane boundary
+from these figures, and no diodes are placed beside the lane pins.
+
 8.2 Floorplan
 -------------
 

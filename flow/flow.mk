@@ -91,12 +91,14 @@ $(OUTLINE): $(LANE_SYNTH) $(TOP_SYNTH) flow/outline.py flow/netlist.py
 # Layout
 # ===============================================================
 # The stock flow runs on the netlist above. Its own synthesis targets are
-# marked old, or every make call would redo every stage.
+# marked old, or every make call would redo every stage. LANE_DIODES, where
+# given, is handed to the top's settings, but a change of it alone starts
+# no layout again.
 ORFS_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
                WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(PROJECT_ROOT) \
-               NUM_CORES=$(FLOW_THREADS) LANES=$(LANES) \
+               NUM_CORES=$(FLOW_THREADS) LANES=$(LANES) $(if $(LANE_DIODES),LANE_DIODES=$(LANE_DIODES)) \
                -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
 LANE_RESULTS  := $(call ORFS_RESULTS,fitter_lane)
@@ -106,7 +108,7 @@ LANE_VIEWS    := $(LANE_VIEW_DIR)/fitter_lane.lef
 
 # Scripts that only read a layout start nothing again
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
-                  flow/common/picture.tcl
+                  flow/common/pin_antennas.tcl flow/common/picture.tcl
 layout_inputs   = $(OUTLINE) constraints/$(1)_flow.sdc $(wildcard flow/$(1)/*) \
                   $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/common/*.tcl))
 
@@ -144,15 +146,18 @@ $(TOP_RESULTS)/%.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
 # Lane views
 # ===============================================================
 # Abstract and timing views of the lane for the top, from its routed
-# layout, each corner in a session of its own
+# layout, each corner in a session of its own. The abstract then gets the
+# gate and diffusion areas behind each pin, for the top's antenna check.
 LANE_VIEW_STAGE ?= 6_final
 
-$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/write_views.tcl
+$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/write_views.tcl flow/common/pin_antennas.tcl
 	mkdir -p $(@D)
 	$(foreach corner,fast typ slow,\
 	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(@D) \
 	    VIEW_ODB=$< VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/common/write_views.tcl > $(@D)/views_$(corner).log 2>&1 || (tail $(@D)/views_$(corner).log; false);)
+	ANTENNA_LEVEL=fitter_lane ANTENNA_ODB=$< ANTENNA_LEF=$@ \
+	    $(PNR_RUN) flow/common/pin_antennas.tcl > $(@D)/pin_antennas.log 2>&1 || (tail $(@D)/pin_antennas.log; rm -f $@; false)
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)

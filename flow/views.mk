@@ -38,10 +38,13 @@ VIEW_SDC_shift ?= constraints/fitter_shift.sdc
 VIEW_SIGNOFF_fitter      ?= $(SIGNOFF_BUILD)/fitter
 VIEW_SIGNOFF_fitter_lane ?= $(SIGNOFF_BUILD)/fitter_lane
 
-# Antenna data of the abstract's pins, added from the routed database by
-# a script of its own once that script is in the tree
+# Antenna data of the abstract's pins, added from the routed database
+# The AXI4-Lite byte address bits 1:0 reach no gate, as the interface
+# ignores them.
 PIN_ANTENNAS     ?= flow/common/pin_antennas.tcl
-pin_antennas_run ?= ANTENNA_LEVEL=$(1) ANTENNA_ODB=$(2) ANTENNA_LEF=$(3) $(PNR_RUN) $(PIN_ANTENNAS)
+VIEW_UNLOADED    := s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]
+pin_antennas_run ?= ANTENNA_LEVEL=$(1) ANTENNA_ODB=$(2) ANTENNA_LEF=$(3) ANTENNA_UNLOADED="$(VIEW_UNLOADED)" \
+                    $(PNR_RUN) $(PIN_ANTENNAS)
 
 # ===============================================================
 # Staleness

@@ -91,7 +91,11 @@ export LEVEL_SDC              = $(SDC_FILE)
 # ===============================================================
 # Route and finish
 # ===============================================================
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_antennas.tcl
+# The top's own antenna repair judges the nets into the lanes from the
+# gate and diffusion areas in the lane's abstract. LANE_DIODES = 1 adds a
+# diode beside every lane pin as well, for an abstract without them.
+LANE_DIODES ?= 0
+export POST_GLOBAL_ROUTE_TCL = $(if $(filter 1,$(LANE_DIODES)),$(LEVEL_DIR)/lane_antennas.tcl)
 export POST_DETAIL_ROUTE_TCL = $(PNR_POST_ROUTE_HOOK)
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------
 # lane_antennas.tcl : antenna diodes at the lane boundary
 # ---------------------------------------------------------------
-# The lane's abstract carries no antenna areas, so the router cannot see
-# the gates behind a lane input or the missing diffusion behind a lane
-# output. A diode is placed outside the lane beside each input pin, and
-# beside each gate that a lane output drives, once global routing is done.
+# For a lane abstract without antenna areas, where the router sees neither
+# the gates behind a lane input nor the diffusion behind a lane output. A
+# diode is placed outside the lane beside each input pin, and beside each
+# gate that a lane output drives, once global routing is done. The flow
+# sources it only with LANE_DIODES = 1.
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set keep   7.0
