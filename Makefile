@@ -18,7 +18,8 @@ CHECKS  := build/checks
 # The test command of the README. It stops at the first failure.
 .PHONY: test
 test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-cross coverage mutants \
-      early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing layout-figures
+      early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing \
+      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest
 
 .PHONY: lock
 lock:
@@ -84,17 +85,36 @@ mutants:
 # Sign-off
 # ===============================================================
 # Both levels from the netlists to GDS, the sign-off command on each in
-# turn, and the project's own measurements across the hierarchy. Every
-# step runs even when one before it fails, and the target fails at the end.
-# Each sign-off run records its figures in runs/signoff.csv.
-SIGNOFF_STEPS := flat-timing clock-report ir-sum layout-figures check-route check-spares \
-                 check-scan-tree scan-sim equiv
+# turn, then the respin of both levels from the routed base and its own
+# sign-off, and the project's own measurements across the hierarchy.
+# Every step runs even when one before it fails, and the target fails at
+# the end. Each sign-off run records its figures in runs/signoff.csv.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVELS  := fitter_lane fitter
+RESPIN_LEVELS   := fitter_lane_respin fitter_respin
+SIGNOFF_STEPS   := flat-timing clock-report ir-sum layout-figures check-route check-spares \
+                   check-scan-tree scan-sim xcheck equiv
+RESPIN_STEPS    := eco-gates-lane eco-gates-top xor-lane xor-top equiv-respin
+VIEW_STEPS      := views check-views check-pin-order
+
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-lane flow-top
 	@status=0; \
-	$(SIGNOFF) run signoff/fitter_lane.toml -j $(FLOW_THREADS) --record || status=1; \
-	$(SIGNOFF) run signoff/fitter.toml -j $(FLOW_THREADS) --record || status=1; \
-	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) $(step) || status=1;) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_run,$(level),--record) || status=1;) \
+	$(MAKE) respin respin-synth || status=1; \
+	$(foreach level,$(RESPIN_LEVELS),$(call signoff_run,$(level),--record) || status=1;) \
+	$(foreach step,$(SIGNOFF_STEPS) $(RESPIN_STEPS) $(VIEW_STEPS),$(MAKE) $(step) || status=1;) \
+	$(MAKE) views check-views REVISION=$(RESPIN) || status=1; \
+	exit $$status
+
+# Release bars on every level of both revisions, from the layouts that
+# make signoff built. Each run keeps its report in a folder of its own.
+.PHONY: release
+release:
+	@status=0; \
+	$(foreach level,$(SIGNOFF_LEVELS) $(RESPIN_LEVELS),\
+	    $(call signoff_run,$(level),--release --out build/signoff/$(level).release) || status=1;) \
 	exit $$status
