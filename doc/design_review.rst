@@ -160,6 +160,9 @@ A second reading of the plan gave three more cases, listed below.
      - serious
      - The count floor is a module of its own with a registered output, and
        the clamp flag sits in each release entry next to the result's output
-       register. Both change paths are to be routed before the base is
-       frozen.
-     - open: the change scripts are not written yet
+       register. Both changes were made by their scripts on the routed base
+       before it was closed, and needed no change to it.
+     - respin trial on the routed base (runs/respin.rst, section 2): 8 and
+       3 spare gates and one spare flop, routed clean, slow setup at the
+       changed pins +1.969 ns (lane) and +0.216 ns (top); respin sign-off
+       of both levels (runs/respin.rst, section 3)

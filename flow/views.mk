@@ -35,8 +35,8 @@ VIEW_SDC_shift ?= constraints/fitter_shift.sdc
 
 # Sign-off's parasitics of each level, where its run is newer than the
 # routed database
-VIEW_SIGNOFF_fitter      ?= $(SIGNOFF_BUILD)/fitter
-VIEW_SIGNOFF_fitter_lane ?= $(SIGNOFF_BUILD)/fitter_lane
+VIEW_SIGNOFF_fitter      ?= $(SIGNOFF_BUILD)/fitter$(if $(filter base,$(REVISION)),,_$(REVISION))
+VIEW_SIGNOFF_fitter_lane ?= $(SIGNOFF_BUILD)/fitter_lane$(if $(filter base,$(REVISION)),,_$(REVISION))
 
 # Antenna data of the abstract's pins, added from the routed database
 # The AXI4-Lite byte address bits 1:0 reach no gate, as the interface
