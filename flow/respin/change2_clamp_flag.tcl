@@ -4,8 +4,8 @@
 # A spare flip-flop becomes the output register of res_tdata[62]. It
 # loads the base register's next value for the first beat, the released
 # entry's clamp flag for the second beat, and holds otherwise. The base
-# register stays in place and in its scan chain, and no longer drives
-# the port.
+# register stays in place and in its scan chain, takes the same next
+# value as the spare flip-flop, and no longer drives the port.
 set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_BASE_ODB)
 source $::env(ECO_DIR)/spares.tcl
@@ -131,6 +131,11 @@ set flag_hold  [spare_gate mux2 u_result/clamp_flag_hold [dict create S $not_fir
 set flag_next  [spare_gate mux2 u_result/clamp_flag_next [dict create S $not_first_load A0 $data_next A1 $flag_hold]]
 rewire $flag_register D $flag_next
 rewire $port_buffer A $flag_q
+
+# The base register takes the same next value, so that it stays a twin
+# of the new output register. Sign-off pairs registers by name, and the
+# base register keeps the RTL's name of bit 62.
+rewire $data_register D $flag_next
 
 route_edited_nets $::env(ECO_REPORTS)/change2_drc.rpt
 report_spares
