@@ -96,3 +96,39 @@ equiv-respin: lane 1,071 and top 582 compare points).
 
 No change to the base was needed for either change. The full sign-off of
 both revisions on the closed base is recorded in section 3.
+
+3 Respin of the Closed Base
+===========================
+
+After the base was closed (the lane's abstract with antenna data, the top
+without boundary diodes), the clean ``make signoff`` of commit eeafb48 made
+the respin of both levels with the same scripts. Each took the same spares
+as in the trial, and the lane's layout was equal to the trial's base. The
+lane's respin passed its full sign-off (run H of runs/signoff_full.rst), and
+so did every respin check of the project: the gate counts (8 and 3 gates,
+one flop), the XOR below Metal1 (empty at both levels) and the proofs of the
+respun netlists against the patched RTL.
+
+The top's respin failed sign-off's equiv and rtl checks (run I). They pair
+registers by name, and the base register res_tdata[62], still on its old
+next value, then differed from the RTL's bit 62, while the spare flop had
+no partner. The project's own proof had passed on the same netlist, because
+it takes registers as free. The script now also moves the base register's
+D pin onto the spare flop's next value, so that the base register is the
+spare flop's twin and pairs with the RTL (commit 13cec77). This rewires a
+second base cell and uses no further spare. Run J then passed, as listed in
+runs/signoff_full.rst, section 1. The project's own proof of the routed
+respin top, which takes registers as free, now gives no answer on the twin
+registers (eqcheck exit 2), and stands open in signoff/pending.
+
+==========================  ================  ================
+Figure                      Lane respin (H)   Top respin (J)
+==========================  ================  ================
+spare gates, spare flops    4 a lane (8), 0   3, 1
+base cells rewired          2                 2
+nets rerouted               10                16
+cells added, moved,         0                 0
+resized, removed
+setup, hold slack (ns)      +0.028, +0.098    +0.228, +0.103
+XOR below Metal1            empty             empty
+==========================  ================  ================

@@ -93,3 +93,73 @@ paths and the reports.
      - 0
      - 779,880
      - signoff_full.rst
+   * - 5
+     - fitter
+     - routed, GDS, no boundary diodes
+     - +0.368
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - not recorded
+     - antenna.rst
+   * - 6
+     - fitter_lane
+     - respin trial on run 4
+     - +0.027 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - respin.rst
+   * - 6
+     - fitter
+     - respin trial on run 4
+     - +0.216 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - respin.rst
+   * - 7
+     - fitter_lane
+     - clean make signoff, full sign-off
+     - +0.265 (sign-off +0.027)
+     - 0
+     - +0.101 (sign-off +0.098)
+     - 0
+     - 0
+     - 684,201
+     - signoff_full.rst
+   * - 7
+     - fitter
+     - clean make signoff, full sign-off
+     - +0.368 (sign-off +0.271)
+     - 0
+     - +0.098 (sign-off +0.103)
+     - 0
+     - 0
+     - 776,685
+     - signoff_full.rst
+   * - 7
+     - fitter_lane
+     - respin of run 7, full sign-off
+     - sign-off +0.028
+     - 0
+     - sign-off +0.098
+     - 0
+     - 0
+     - 684,201
+     - respin.rst
+   * - 7
+     - fitter
+     - respin of run 7, full sign-off (13cec77)
+     - sign-off +0.228
+     - 0
+     - sign-off +0.103
+     - 0
+     - 0
+     - 776,685
+     - respin.rst

@@ -3,19 +3,19 @@ fitter,bench_cycles,173770
 fitter,bench_lanes,2
 fitter,bench_latency_cycles,18500
 fitter,bench_pixel_cycles,3910.08
-fitter,cell_area_um2,779880
+fitter,cell_area_um2,776685
 fitter,core_area_um2,4.42118e+06
 fitter,die_area_um2,4.61849e+06
 fitter,excepted_endpoints,0
 fitter,exceptions,4
-fitter,hold_slack_ns,0.10015
+fitter,hold_slack_ns,0.103392
 fitter,lane_cycles_per_pixel,7820.16
 fitter,period_ns,6.451
-fitter,power_mw,148.116
-fitter,setup_slack_ns,0.222181
+fitter,power_mw,148.065
+fitter,setup_slack_ns,0.270868
 fitter,synth_cells,30645
 fitter,timed_endpoints,31054
-fitter,wire_length_um,2.51394e+06
+fitter,wire_length_um,2.44165e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
@@ -28,8 +28,42 @@ fitter_lane,exceptions,6
 fitter_lane,hold_slack_ns,0.098336
 fitter_lane,max_delays_ns,2
 fitter_lane,period_ns,6.451
-fitter_lane,power_mw,53.9779
+fitter_lane,power_mw,53.9785
 fitter_lane,setup_slack_ns,0.026957
 fitter_lane,synth_cells,44944
 fitter_lane,timed_endpoints,14166
 fitter_lane,wire_length_um,2.57104e+06
+fitter_lane_respin,bench_cycles,173770
+fitter_lane_respin,bench_lanes,2
+fitter_lane_respin,bench_latency_cycles,18500
+fitter_lane_respin,bench_pixel_cycles,3910.08
+fitter_lane_respin,cell_area_um2,684201
+fitter_lane_respin,core_area_um2,1.49891e+06
+fitter_lane_respin,die_area_um2,1.52032e+06
+fitter_lane_respin,excepted_endpoints,12
+fitter_lane_respin,exceptions,6
+fitter_lane_respin,hold_slack_ns,0.098316
+fitter_lane_respin,max_delays_ns,2
+fitter_lane_respin,period_ns,6.451
+fitter_lane_respin,power_mw,54.0189
+fitter_lane_respin,setup_slack_ns,0.027614
+fitter_lane_respin,synth_cells,45114
+fitter_lane_respin,timed_endpoints,14166
+fitter_lane_respin,wire_length_um,2.57123e+06
+fitter_respin,bench_cycles,173770
+fitter_respin,bench_lanes,2
+fitter_respin,bench_latency_cycles,18500
+fitter_respin,bench_pixel_cycles,3910.08
+fitter_respin,cell_area_um2,776685
+fitter_respin,core_area_um2,4.42118e+06
+fitter_respin,die_area_um2,4.61849e+06
+fitter_respin,excepted_endpoints,0
+fitter_respin,exceptions,4
+fitter_respin,hold_slack_ns,0.103476
+fitter_respin,lane_cycles_per_pixel,7820.16
+fitter_respin,period_ns,6.451
+fitter_respin,power_mw,148.143
+fitter_respin,setup_slack_ns,0.228034
+fitter_respin,synth_cells,30597
+fitter_respin,timed_endpoints,31056
+fitter_respin,wire_length_um,2.44279e+06

@@ -9,38 +9,53 @@ after the pixel's last beat. It is built from LANES hardened lanes (each with
 a generator, an accumulator and six SRAMs) and a top level holding the FP32
 solver, the sequencer, the result output and the AXI4-Lite control. LANES is 2.
 
-The lane is signed off (SIGNOFF PASS). The top passes every check of the
-sign-off command but the mutant bar, so its verdict is SIGNOFF OPEN with one
-pending item: 25 of 30 drawn mutants are caught against a bar of 26. The
-metal-only respin, the hand-off views and the release are not started. The
-figures below come from the lane's run at commit ce3cfbe and the top's at
-commit 5bb28b5 (runs/signoff_full.rst) unless a row says otherwise.
+The block comes in two revisions. The base is the routed layout of the
+frozen RTL. The respin is made from the routed base by two metal-only
+changes with base spare cells (doc/specification.rst, section 10): the
+Neyman weight floor rises from one count to two, and bit 62 of the second
+result beat carries the clamp flag.
+
+Both revisions are signed off at both levels by the sign-off command
+(SIGNOFF PASS for fitter_lane, fitter, fitter_lane_respin and fitter_respin)
+in one `make signoff` from a clean checkout at commit eeafb48, with every
+project script passing and the XOR of the layers below Metal1 between the
+two revisions empty at both levels (runs/signoff_full.rst). The respin top
+was signed off at commit 13cec77, after its first run in that make signoff
+failed sign-off's register pairing and its change script was mended; the
+other three figures are from eeafb48. The release runs (`make release`) are
+recorded in runs/signoff_full.rst, section 4. Release 1.0 is not named yet:
+no single clean `make signoff` at one commit has given all four verdicts,
+and the top's release mutant bar is missed (below).
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
 ## Targets
 
 The table below compares the specification's targets with the figures
-measured. Each figure names the run that made it.
+measured. Each figure comes from the clean `make signoff` at commit eeafb48
+(runs/signoff_full.rst) unless its row says otherwise; where the two
+revisions differ, both are given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack lane +0.027 ns, top +0.222 ns; flat across both levels +0.026 ns | runs/signoff_full.rst |
-| Hold, fast corner | 50 ps uncertainty | lane +0.098 ns, top +0.100 ns; flat +0.097 ns | runs/signoff_full.rst |
-| Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 cells over both levels) | runs/signoff_full.rst |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.271 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base) | runs/signoff_full.rst |
+| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (base) | runs/signoff_full.rst |
+| Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
 | Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | SRAMs | 24 at four lanes | 12 at two lanes (six per lane) | design |
-| Die | 2:1, under 7 mm2 | 3,039.36 x 1,519.56 um (4.618 mm2), aspect 2.0002 | runs/rtl_freeze.rst |
-| Utilization at start | 62% per level | lane 61.9%; top 53.2% beside the lanes, set by the 2:1 die | runs/rtl_freeze.rst |
-| Routing | Metal1 to Metal5, no violation | 0 router and 0 sign-off DRC markers at both levels | runs/signoff_full.rst |
-| Static IR drop | 3% per rail, 1.5% per level | lane 0.09%, top 0.32%, both worst drops added under 0.42% on each rail | runs/signoff_full.rst |
-| Power | (none) | lane 54.0 mW, top 148.1 mW with both lanes | runs/signoff_full.rst |
+| Die | 2:1, under 7 mm2; outline at 62% start | 3,039.36 x 1,519.56 um (4.618 mm2, limit 4.62 mm2), lane 2,105.76 x 721.98 um (1.520 mm2, limit 1.521 mm2) | runs/rtl_freeze.rst |
+| Utilization at start | 62% per level | lane 61.9%; the whole block 58.6% over the top's core; the top's own cells 53.2% beside the lanes, because the channels and the 60 um ingest column, fixed in width, take 196,710 um2 of that area (specification, section 8.3) | layout-figures |
+| Routing | Metal1 to Metal5, no violation | 0 router and 0 sign-off DRC markers at both levels of both revisions | runs/signoff_full.rst |
+| Static IR drop | 3% per rail, 1.5% per level | lane 0.093%, top 0.27%; lane and top drops added 0.10% on VDD and 0.09% on VSS at the lanes' pins; the top's worst anywhere 0.27% | runs/signoff_full.rst |
+| Power | (none) | base lane 54.0 mW, top 148.1 mW with both lanes; respin lane 54.0 mW, top 148.1 mW | runs/signoff_full.rst |
 | Scan | 4 chains a lane, 4 core and 1 AXI4-Lite chain at the top | 820 to 821 flops a lane chain, 1,878 to 1,879 a core chain, 84 in the AXI4-Lite chain; all 13 shift in simulation | runs/signoff_full.rst |
 | Spare cells | 2% of cell area, a group per 150 um square | lane 2.65%, top 3.56%, a group in each of the 70 tiles of each level | runs/signoff_full.rst |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | runs/signoff_full.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 17 of 20, top 25 of 30 and 19 of 20 | runs/mutants.rst, signoff/pending |
-| Metal-only respin | two changes, XOR below Metal1 empty | not started | open |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels of both revisions | runs/signoff_full.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 with the bound checks, 25 of 30 by the design.json bench alone, which is what a release counts | runs/mutants.rst |
+| Change 1 (respin) | under 30 gates over every accumulator | 4 spare gates a lane, 8 in all | eco-gates-lane |
+| Change 2 (respin) | one spare flop, under 20 gates | 1 spare flop and 3 spare gates | eco-gates-top |
+| Respin frozen layers | XOR below Metal1 empty; no base cell added, moved, resized or removed | XOR empty at both levels; 0 cells added, moved, resized or removed (frozen check) | xor-lane, xor-top, runs/respin.rst |
 
 The specification asks for 24 SRAMs, which is six per lane at four lanes. At
 the chosen two lanes the block holds 12; see runs/first_synthesis.rst for the
@@ -48,41 +63,44 @@ counts that set LANES.
 
 ## Status
 
-The RTL is frozen at commit 5a954d9 (runs/rtl_freeze.rst, with the outline
-that 62% utilization gives).
+Closed, each with its run in runs/: the specification, interface,
+integration notes and review table (doc/); the reference model and its
+cases; the RTL, frozen at 5a954d9; the testbench with its bound checks;
+constraints for both modes; scan chains and spare cells; both levels routed
+to GDS, the lane's abstract with antenna data on every pin; full sign-off of
+both levels of both revisions; flat timing, the clock report, the IR sum,
+the layout figures, the scan shift simulation, the four-state reset check
+and the equivalence proofs of the base; both respin changes as patches and
+as change scripts, their gate counts and the empty XOR below Metal1; the
+hand-off views of both revisions (built, not committed) and the pin order
+file.
 
-Closed: the specification, interface and review table (doc/), the bit-exact
-reference model and its cases, the RTL of every unit, the testbench (twelve
-runs), the solver unit bench, the four-state reset check, constraints for
-both modes at both levels, scan chains and spare cells stitched and seeded
-by placement, both levels routed to GDS, the lane's full sign-off (PASS),
-the top's full sign-off but for the mutant bar, equivalence of both levels'
-routed netlists with the RTL, flat timing across the hierarchy in both modes
-at both corners, and the scan shift simulation.
+Open, each listed in signoff/pending or below with its figure:
 
-Open, each in signoff/pending with its figure:
-
-- The top's mutant bar: 25 of 30, one short after four rounds of tests. The
-  five survivors cannot change an output in functional use
-  (runs/mutants.rst).
-- The metal-only respin (both change scripts) and the hand-off views.
+- equiv_respin_top: the project's own proof of the routed respin top gives
+  no answer (eqcheck exit 2) since the base register of bit 62 became the
+  spare flop's twin. Sign-off's equiv and rtl checks of that netlist pass.
+- Release mutant bar at the top: a release counts only the design.json
+  bench, which catches 25 of 30 (bar 26). The two survivors that the bound
+  checks catch change no port in functional use, and the other three were
+  argued unreachable over five rounds of tests (runs/mutants.rst). The top
+  of both revisions therefore does not pass `--release`, and the design is
+  not signed off for release.
+- Release 1.0 waits for one clean `make signoff` at one commit.
 
 Limits of what was run:
 
-- The top's DRC ran the kit's main rules only. Its extra rules took about
-  75 minutes a deck on this die; three of six passed on the layout of commit
-  5a954d9 before that run was stopped, and the lane passes them all. The
-  sign-off command leaves them out of a release of this size as well.
-- Neither level checked metal density, which belongs to the chip.
-- A stricter copy of the kit's antenna deck, which counts no diode reached
-  only through a higher metal, found no marker on the top's GDS of commit
-  5a954d9 nor on that of commit 5bb28b5 (about 35 minutes each). It is not
-  part of make signoff and was not seen to fail on a bad input.
-- The IR sum adds the lane's worst drop to the top's drop at the lane's
-  supply pins; the top's worst drop anywhere is given beside it.
-- The scan shift simulation is two-state, from a random start, and checks
-  connection and length of each chain, not shift timing. Shift timing is
-  judged by the sign-off command in the shift mode.
+- The top's DRC ran the kit's main rules only (as at any release over
+  10,000 cells); the lanes pass the extra rules too. Neither level checked
+  metal density, which belongs to the chip.
+- Flat timing, the clock report and the IR sum ran on the base only; the
+  respin changes no cell, clock or supply.
+- The lane's timing views use the flow's nominal extraction at every
+  corner; flat timing, which uses the sign-off parasitics per corner,
+  covers the boundary.
+- The scan shift simulation is two-state and checks the connection and
+  length of each chain, not shift timing, which sign-off judges in the
+  shift mode.
 
 ## Use
 
@@ -92,31 +110,47 @@ The test command, which CI runs, is
 
 It checks the sign-off configurations, runs the model's self-test and the
 case check, the solver unit bench, the four-state reset check, the sign-off
-bench, coverage and mutants of both levels, builds both levels to GDS, and
-runs the early sign-off, the floorplan and routing checks, the spare-cell
-and scan-enable checks, the scan shift simulation, the equivalence proofs,
-flat timing and the layout figures. It takes about 35 minutes on four
-threads. `make signoff` builds both levels, runs the sign-off command on the
-lane and then on the top, and runs the project's own measurements
-(scripts/README.rst).
+bench of both levels and the respin's patched bench (with the base bench
+seen to fail on each change alone), coverage and mutants of both levels,
+builds both levels to GDS, and runs the early sign-off, the floorplan and
+routing checks, the spare-cell and scan-enable checks, the scan shift
+simulation, the equivalence proofs, flat timing, the layout figures, both
+change scripts of the respin and their spare gate counts. A CI run of a fresh clone with an empty HOME passed in 41 minutes at commit eeafb48, on a machine busy with a sign-off run.
+
+`make signoff` builds both levels, signs off the lane and then the top,
+makes the respin of both levels from the routed base and signs it off, and
+runs the project's own measurements (scripts/README.rst): flat timing, the
+clock report, the IR sum, the layout figures, the routing, spare and scan
+checks, the scan shift simulation, the four-state reset check, the
+equivalence proofs of both revisions, the spare gate count and the XOR below
+Metal1 of both levels, and the hand-off views of both revisions. `make
+release` then applies the release bars to all four sign-off configurations.
+
+`make views` builds the hand-off views of one revision (REVISION=base or
+respin) under build/views/: the merged GDS, the abstract LEF with antenna
+data, Liberty at the slow, typical and fast corners, the netlists, SPEF per
+corner and the SDC of each mode. `make check-views` reads them back. The pin
+order file doc/fitter_pin_order.csv is generated from the routed DEF (`make
+pin-order`), and doc/integration.rst gives the chip-level integration notes.
 
 Required tools: the `signoff` command (the project's sign-off), Verilator,
-Yosys, Python 3, OpenROAD-flow-scripts with the IHP SG13G2 kit, KLayout, and
-the team's synthesis, layout, simulation and equivalence tools, which
-tools/README.rst lists with their versions.
+Yosys, Python 3, OpenROAD-flow-scripts with the IHP SG13G2 kit, KLayout
+with its Python module, and the team's synthesis, layout, simulation and
+equivalence tools, which tools/README.rst lists with their versions.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, pin order, design review |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, solver unit bench, simulation models |
+| tb/ | top-level testbench and its bound checks, solver unit bench, simulation models |
 | model/ | reference model, case generator, solver program generator |
-| tests/cases/ | generated inputs and expected results |
+| tests/cases/ | generated inputs and expected results, rules of the check self-tests |
 | constraints/ | SDC by level and mode |
-| flow/ | layout flow configuration and scripts of both levels |
+| flow/ | layout flow configuration and scripts of both levels, respin change scripts, view scripts |
+| eco/ | the respin's two changes as patches to the frozen sources |
 | tools/ | everything that names a particular tool |
-| signoff/ | sign-off configuration, the specification's limits, open items |
+| signoff/ | sign-off configurations of both revisions, the specification's limits, open items |
 | scripts/ | the project's own checks |
 | runs/ | run table, run records, layout pictures |
