@@ -163,13 +163,16 @@ only the design.json bench. The verdicts are listed below.
 Configuration        Release verdict
 ===================  ==============================================================
 fitter_lane          SIGNOFF PASS, 30 passed, record judged
-fitter               running when this record was written
-fitter_lane_respin   running when this record was written
-fitter_respin        running when this record was written
+fitter               SIGNOFF FAIL, 30 passed, mutants failed: 25 of 30 (at least
+                     85%, so 26)
+fitter_lane_respin   SIGNOFF PASS, 31 passed, record judged
+fitter_respin        SIGNOFF FAIL, 31 passed, mutants failed: 25 of 30
 ===================  ==============================================================
 
-The top of each revision is expected to fail the mutant bar at a release,
-with 25 of 30 caught by the design.json bench alone against 26.
+The top of each revision failed only the mutant bar, with 25 of 30 caught
+by the design.json bench alone against 26, so neither revision is signed
+off for release. Every other check of all four runs passed, the record
+check among them.
 
 5 Earlier Runs
 ==============

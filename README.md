@@ -23,7 +23,8 @@ two revisions empty at both levels (runs/signoff_full.rst). The respin top
 was signed off at commit 13cec77, after its first run in that make signoff
 failed sign-off's register pairing and its change script was mended; the
 other three figures are from eeafb48. The release runs (`make release`) are
-recorded in runs/signoff_full.rst, section 4. Release 1.0 is not named yet:
+recorded in runs/signoff_full.rst, section 4: both lanes pass, and both
+tops fail only the release mutant bar. Release 1.0 is not named yet:
 no single clean `make signoff` at one commit has given all four verdicts,
 and the top's release mutant bar is missed (below).
 
