@@ -60,13 +60,19 @@ $(PYTHON) $(EQUIV_SCRIPTS)/job.py write --top $(1) --reference inputs/reference.
 rm -f $(EQUIV_BUILD)/$(1)/$(2).json $(EQUIV_BUILD)/$(1)/$(2).log $(EQUIV_BUILD)/$(1)/$(2).out
 endef
 
-# One netlist against the reference: level, name, netlist, job options.
-# The checker refuses a path through a link, so it runs in the real
-# folder, with its inputs one folder below.
+# One netlist against the reference: level, name, netlist, job options
+# and, where one is given, a register that keeps an RTL name but not its
+# value (a twin of the register that took over the name's role). The
+# checker takes a register's name as the first guess of its partner, and
+# that register misleads the guess, so the proof reads a copy in which
+# only its instance name changes. The checker refuses a path through a
+# link, so it runs in the real folder, with its inputs one folder below.
 define equiv_prove
 test -s $(3) || (echo "$(3) is missing"; false)
 $(PYTHON) $(EQUIV_SCRIPTS)/drop_ports.py --top $(1) $(foreach port,$(EQUIV_DROP),--port $(port)) \
     --output $(EQUIV_BUILD)/$(1)/inputs/$(2).v $(3)
+$(if $(5),$(PYTHON) $(EQUIV_SCRIPTS)/rename_instance.py --register '$(5)' --into '$(subst [,_,$(subst ],,$(5)))_twin' \
+    --output $(EQUIV_BUILD)/$(1)/inputs/$(2).v $(EQUIV_BUILD)/$(1)/inputs/$(2).v)
 $(call equiv_job,$(1),$(2),$(4))
 cd $$(readlink -f $(EQUIV_BUILD)/$(1)) && $(EQUIV_RUN) $(2).yaml > $(2).out 2>&1 || (tail -3 $(2).out; false)
 $(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/$(1)/$(2).json --label "$(1) $(2)" \
@@ -105,7 +111,7 @@ equiv-top-synth: equiv-top-reference
 	$(call equiv_prove,fitter,synth,$(TOP_SYNTH),--hints inputs/stages)
 
 equiv-top-routed: equiv-top-reference
-	$(call equiv_prove,fitter,routed,$(call equiv_routed,fitter),)
+	$(call equiv_prove,fitter,routed,$(call equiv_routed,fitter),,$(EQUIV_TOP_TWIN))
 
 # ===============================================================
 # Negative proof
@@ -138,9 +144,41 @@ equiv-negative: equiv-lane-reference
 # the patched RTL of their level, in a build folder of their own
 EQUIV_RESPIN_BUILD = $(PROJECT_ROOT)/build/equiv_respin
 
+# Change 2 makes a spare flop the output register of result bit 62. The
+# base register of that bit keeps its RTL name and loads the same next
+# value, but nothing reads it outside its scan chain.
+EQUIV_RESPIN_TWIN := u_result/res_tdata[62]
+
 .PHONY: equiv-respin
 equiv-respin: respin-synth
 	$(MAKE) --no-print-directory equiv-lane-synth equiv-lane-routed equiv-top-synth equiv-top-routed \
 	    EQUIV_VARIANT=$(RESPIN) EQUIV_BUILD=$(EQUIV_RESPIN_BUILD) \
 	    LANE_RTL="$(call respin_files,designs/fitter_lane.json)" TOP_RTL="$(call respin_files,design.json)" \
-	    LANE_SYNTH=$(RESPIN_SYNTH)/fitter_lane/fitter_lane.v TOP_SYNTH=$(RESPIN_SYNTH)/fitter/fitter.v
+	    LANE_SYNTH=$(RESPIN_SYNTH)/fitter_lane/fitter_lane.v TOP_SYNTH=$(RESPIN_SYNTH)/fitter/fitter.v \
+	    EQUIV_TOP_TWIN='$(EQUIV_RESPIN_TWIN)'
+
+# ===============================================================
+# Self-test of the renaming copy
+# ===============================================================
+# It has to rename the one register asked for and change no other line,
+# and it has to fail on a register that is missing and on a new name
+# that is already taken.
+EQUIV_RENAME_CASE := tests/cases/equiv_rename/netlist.v
+EQUIV_RENAME_TEST  = $(PROJECT_ROOT)/build/equiv_rename
+
+.PHONY: equiv-rename-selftest
+equiv-rename-selftest:
+	rm -rf $(EQUIV_RENAME_TEST) && mkdir -p $(EQUIV_RENAME_TEST)
+	$(PYTHON) $(EQUIV_SCRIPTS)/rename_instance.py --register 'u_out/data[1]' --into u_out/data_1_twin \
+	    --output $(EQUIV_RENAME_TEST)/renamed.v $(EQUIV_RENAME_CASE) > $(EQUIV_RENAME_TEST)/renamed.log
+	grep -x 'rename_instance: line 12, \\u_out/data\[1\]$$_DFFE_PP_ renamed \\u_out/data_1_twin, no other line changed' \
+	    $(EQUIV_RENAME_TEST)/renamed.log
+	diff $(EQUIV_RENAME_CASE) $(EQUIV_RENAME_TEST)/renamed.v | grep -c '^[<>]' | grep -x 2
+	! $(PYTHON) $(EQUIV_SCRIPTS)/rename_instance.py --register 'u_out/data[2]' --into u_out/data_2_twin \
+	    --output $(EQUIV_RENAME_TEST)/missing.v $(EQUIV_RENAME_CASE) 2> $(EQUIV_RENAME_TEST)/missing.log
+	grep -x 'rename_instance: 0 instances of register u_out/data\[2\] in $(EQUIV_RENAME_CASE), expected 1' \
+	    $(EQUIV_RENAME_TEST)/missing.log
+	! $(PYTHON) $(EQUIV_SCRIPTS)/rename_instance.py --register 'u_out/data[0]' --into spare_0_0_flop_0 \
+	    --output $(EQUIV_RENAME_TEST)/taken.v $(EQUIV_RENAME_CASE) 2> $(EQUIV_RENAME_TEST)/taken.log
+	grep -x 'rename_instance: the name spare_0_0_flop_0 is already in $(EQUIV_RENAME_CASE)' $(EQUIV_RENAME_TEST)/taken.log
+	@echo "equiv-rename-selftest: the copy renames one instance only and fails on a missing or taken name"
