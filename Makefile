@@ -19,7 +19,7 @@ CHECKS  := build/checks
 .PHONY: test
 test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-cross coverage mutants \
       early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing \
-      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest
+      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest equiv-rename-selftest
 
 .PHONY: lock
 lock:

@@ -71,16 +71,14 @@ constraints for both modes; scan chains and spare cells; both levels routed
 to GDS, the lane's abstract with antenna data on every pin; full sign-off of
 both levels of both revisions; flat timing, the clock report, the IR sum,
 the layout figures, the scan shift simulation, the four-state reset check
-and the equivalence proofs of the base; both respin changes as patches and
+and the equivalence proofs of both revisions (the routed respin top through
+a copy with its twin register of bit 62 renamed, tools/README.rst); both respin changes as patches and
 as change scripts, their gate counts and the empty XOR below Metal1; the
 hand-off views of both revisions (built, not committed) and the pin order
 file.
 
 Open, each listed in signoff/pending or below with its figure:
 
-- equiv_respin_top: the project's own proof of the routed respin top gives
-  no answer (eqcheck exit 2) since the base register of bit 62 became the
-  spare flop's twin. Sign-off's equiv and rtl checks of that netlist pass.
 - Release mutant bar at the top: a release counts only the design.json
   bench, which catches 25 of 30 (bar 26). The two survivors that the bound
   checks catch change no port in functional use, and the other three were
