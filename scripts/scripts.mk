@@ -10,6 +10,14 @@ FLAT_CORNERS  ?= slow fast
 FLAT_SDC_func  ?= constraints/fitter.sdc
 FLAT_SDC_shift ?= constraints/fitter_shift.sdc
 
+# Flat timing, the clock report and the IR sum read one revision
+# (REVISION, base or respin, as for the views): its routed databases,
+# its sign-off runs, and a report folder of its own for the respin.
+REVISION        ?= base
+revision_of      = $(if $(filter base,$(REVISION)),$(1),$(1)_$(REVISION))
+REVISION_REPORTS = $(if $(filter base,$(REVISION)),$(REPORTS),$(REPORTS)/$(REVISION))
+flat_results     = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(REVISION)
+
 # ===============================================================
 # Parasitics and netlists
 # ===============================================================
@@ -18,24 +26,24 @@ FLAT_SDC_shift ?= constraints/fitter_shift.sdc
 # and is newer than the level's routed database.
 # Otherwise the routed database is extracted here with the platform's
 # rules, at nominal RC for both corners.
-FLAT_PARASITICS := $(REPORTS)/flat/parasitics
-signoff_spef     = $(SIGNOFF_BUILD)/$(1)/parasitics/$(CELL_CORNER_$(2)).spef
-signoff_netlist  = $(SIGNOFF_BUILD)/$(1)/layout/final.v
-has_signoff      = $(shell test $(call signoff_spef,$(1),$(2)) -nt $(call ORFS_RESULTS,$(1))/6_final.odb \
-                       -a $(call signoff_netlist,$(1)) -nt $(call ORFS_RESULTS,$(1))/6_final.odb && echo yes)
+FLAT_PARASITICS  = $(REVISION_REPORTS)/flat/parasitics
+signoff_spef     = $(SIGNOFF_BUILD)/$(call revision_of,$(1))/parasitics/$(CELL_CORNER_$(2)).spef
+signoff_netlist  = $(SIGNOFF_BUILD)/$(call revision_of,$(1))/layout/final.v
+has_signoff      = $(shell test $(call signoff_spef,$(1),$(2)) -nt $(call flat_results,$(1))/6_final.odb \
+                       -a $(call signoff_netlist,$(1)) -nt $(call flat_results,$(1))/6_final.odb && echo yes)
 
 flat_spef    = $(if $(call has_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(FLAT_PARASITICS)/$(1).spef)
-flat_netlist = $(if $(call has_signoff,$(1),$(2)),$(call signoff_netlist,$(1)),$(call ORFS_RESULTS,$(1))/6_final.v)
+flat_netlist = $(if $(call has_signoff,$(1),$(2)),$(call signoff_netlist,$(1)),$(call flat_results,$(1))/6_final.v)
 flat_source  = $(if $(call has_signoff,$(1),$(2)),sign-off SPEF at $(FLAT_RC_$(2)),extracted with the platform rules at nominal RC)
 FLAT_RC_slow := max RC
 FLAT_RC_fast := min RC
 
 # The routed database is no prerequisite, so that these reports never
 # start a layout. A missing one fails the extraction instead.
-flat_extract = test -f $(call ORFS_RESULTS,$(1))/6_final.odb -a -s $(FLAT_PARASITICS)/$(1).spef \
-               -a $(FLAT_PARASITICS)/$(1).spef -nt $(call ORFS_RESULTS,$(1))/6_final.odb \
+flat_extract = test -f $(call flat_results,$(1))/6_final.odb -a -s $(FLAT_PARASITICS)/$(1).spef \
+               -a $(FLAT_PARASITICS)/$(1).spef -nt $(call flat_results,$(1))/6_final.odb \
                || (mkdir -p $(FLAT_PARASITICS) && \
-               FLAT_EXTRACT_ODB=$(call ORFS_RESULTS,$(1))/6_final.odb FLAT_EXTRACT_SPEF=$(FLAT_PARASITICS)/$(1).spef \
+               FLAT_EXTRACT_ODB=$(call flat_results,$(1))/6_final.odb FLAT_EXTRACT_SPEF=$(FLAT_PARASITICS)/$(1).spef \
                PLATFORM_DIR=$(PLATFORM_DIR) \
                $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_PARASITICS)/$(1).log 2>&1 \
                || (tail $(FLAT_PARASITICS)/$(1).log; false))
@@ -54,31 +62,31 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_SDC=$(FLAT_S
            FLAT_LANE_NETLIST=$(call flat_netlist,fitter_lane,$(2)) FLAT_TOP_NETLIST=$(call flat_netlist,fitter,$(2)) \
            FLAT_LANE_SPEF=$(call flat_spef,fitter_lane,$(2)) FLAT_TOP_SPEF=$(call flat_spef,fitter,$(2)) \
            FLAT_LANE_SOURCE="$(call flat_source,fitter_lane,$(2))" FLAT_TOP_SOURCE="$(call flat_source,fitter,$(2))" \
-           FLAT_REPORT=$(REPORTS)/flat_timing_$(1)_$(2).txt
+           FLAT_REPORT=$(REVISION_REPORTS)/flat_timing_$(1)_$(2).txt
 
 .PHONY: flat-timing clock-report
 flat-timing:
-	mkdir -p $(REPORTS)
+	mkdir -p $(REVISION_REPORTS)
 	$(flat_parasitics)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    $(call flat_env,$(mode),$(corner)) $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
-	        > $(REPORTS)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
-	    grep -h "^flat_timing:" $(REPORTS)/flat_timing_$(mode)_$(corner).log; \
-	    grep -q "^flat_timing: PASS" $(REPORTS)/flat_timing_$(mode)_$(corner).log || status=1;)) \
+	        > $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
+	    grep -h "^flat_timing:" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log; \
+	    grep -q "^flat_timing: PASS" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # Clock trees in functional mode
 clock-report:
-	mkdir -p $(REPORTS)
+	mkdir -p $(REVISION_REPORTS)
 	$(flat_parasitics)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
-	    $(call flat_env,func,$(corner)) CLOCK_REPORT=$(REPORTS)/clock_report_$(corner).txt \
+	    $(call flat_env,func,$(corner)) CLOCK_REPORT=$(REVISION_REPORTS)/clock_report_$(corner).txt \
 	        $(PNR_RUN) -threads $(FLAT_THREADS) scripts/clock_report.tcl \
-	        > $(REPORTS)/clock_report_$(corner).log 2>&1 || status=1; \
-	    grep -h "^clock_report:\|^flat_timing:" $(REPORTS)/clock_report_$(corner).log; \
-	    grep -q "^clock_report: .* written" $(REPORTS)/clock_report_$(corner).log || status=1;) \
+	        > $(REVISION_REPORTS)/clock_report_$(corner).log 2>&1 || status=1; \
+	    grep -h "^clock_report:\|^flat_timing:" $(REVISION_REPORTS)/clock_report_$(corner).log; \
+	    grep -q "^clock_report: .* written" $(REVISION_REPORTS)/clock_report_$(corner).log || status=1;) \
 	exit $$status
 
 # ===============================================================
@@ -88,10 +96,11 @@ clock-report:
 # The flow's drop report then stands in, and is labelled as such.
 .PHONY: ir-sum
 ir-sum:
-	mkdir -p $(REPORTS)
-	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_BUILD)/fitter_lane --top $(SIGNOFF_BUILD)/fitter \
-	    --top-flow-log $(FLOW_BUILD)/fitter/logs/ihp-sg13g2/fitter/base/6_report.log --lanes $(LANES) \
-	    --report $(REPORTS)/ir_sum.txt
+	mkdir -p $(REVISION_REPORTS)
+	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_BUILD)/$(call revision_of,fitter_lane) \
+	    --top $(SIGNOFF_BUILD)/$(call revision_of,fitter) \
+	    --top-flow-log $(FLOW_BUILD)/fitter/logs/ihp-sg13g2/fitter/$(REVISION)/6_report.log --lanes $(LANES) \
+	    --report $(REVISION_REPORTS)/ir_sum.txt
 
 # ===============================================================
 # Layout figures
