@@ -117,17 +117,24 @@ it takes registers as free. The script now also moves the base register's
 D pin onto the spare flop's next value, so that the base register is the
 spare flop's twin and pairs with the RTL (commit 13cec77). This rewires a
 second base cell and uses no further spare. Run J then passed, as listed in
-runs/signoff_full.rst, section 1. The project's own proof of the routed
+runs/signoff_full.rst, section 5. The project's own proof of the routed
 respin top, which takes registers as free, then gave no answer on the twin
-registers (eqcheck exit 2). The checker takes a register's name as the first
+registers (the checker exited 2). The checker takes a register's name as the first
 guess of its partner, and the twin carries the RTL's name of bit 62 but
 drives no port. A copy of the netlist with only that instance renamed was
 proved equal (582 compare points, 28.4 s), and ``make equiv-respin`` now
 proves such a copy, written and checked by a script of its own (see
 tools/README.rst).
 
+The clean ``make signoff`` of commit ac1c14c then made the respin of both
+levels once more from its own routed base, with the same spares and the
+same figures, and signed off both (runs M and N of runs/signoff_full.rst,
+section 1). All four proofs of the respin, the gate counts and the XOR
+passed in the same run. The figures below are those of runs M and N, and
+equal those of runs H and J.
+
 ==========================  ================  ================
-Figure                      Lane respin (H)   Top respin (J)
+Figure                      Lane respin (M)   Top respin (N)
 ==========================  ================  ================
 spare gates, spare flops    4 a lane (8), 0   3, 1
 base cells rewired          2                 2

@@ -163,3 +163,43 @@ paths and the reports.
      - 0
      - 776,685
      - respin.rst
+   * - 8
+     - fitter_lane
+     - clean make signoff (ac1c14c), full sign-off
+     - +0.265 (sign-off +0.027)
+     - 0
+     - +0.101 (sign-off +0.098)
+     - 0
+     - 0
+     - 684,201
+     - signoff_full.rst
+   * - 8
+     - fitter
+     - clean make signoff (ac1c14c), full sign-off
+     - +0.368 (sign-off +0.271)
+     - 0
+     - +0.098 (sign-off +0.103)
+     - 0
+     - 0
+     - 776,685
+     - signoff_full.rst
+   * - 8
+     - fitter_lane
+     - respin of run 8, full sign-off
+     - sign-off +0.028
+     - 0
+     - sign-off +0.098
+     - 0
+     - 0
+     - 684,201
+     - respin.rst
+   * - 8
+     - fitter
+     - respin of run 8, full sign-off
+     - sign-off +0.228
+     - 0
+     - sign-off +0.103
+     - 0
+     - 0
+     - 776,685
+     - respin.rst

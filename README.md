@@ -15,32 +15,32 @@ changes with base spare cells (doc/specification.rst, section 10): the
 Neyman weight floor rises from one count to two, and bit 62 of the second
 result beat carries the clamp flag.
 
-Both revisions are signed off at both levels by the sign-off command
-(SIGNOFF PASS for fitter_lane, fitter, fitter_lane_respin and fitter_respin)
-in one `make signoff` from a clean checkout at commit eeafb48, with every
-project script passing and the XOR of the layers below Metal1 between the
-two revisions empty at both levels (runs/signoff_full.rst). The respin top
-was signed off at commit 13cec77, after its first run in that make signoff
-failed sign-off's register pairing and its change script was mended; the
-other three figures are from eeafb48. The release runs (`make release`) are
-recorded in runs/signoff_full.rst, section 4: both lanes pass, and both
-tops fail only the release mutant bar. Release 1.0 is not named yet:
-no single clean `make signoff` at one commit has given all four verdicts,
-and the top's release mutant bar is missed (below).
+Release 1.0 is commit ac1c14c. A `make signoff` from a clean checkout of
+that commit built both levels, signed off both revisions at both levels
+(SIGNOFF PASS for fitter_lane, fitter, fitter_lane_respin and
+fitter_respin), and passed every project script, with the XOR of the layers
+below Metal1 between the two revisions empty at both levels
+(runs/signoff_full.rst, runs K to N). `make release` in the same build then
+applied the release bars: both lanes pass
+(`--release`, SIGNOFF PASS), and both tops fail only the release mutant bar,
+25 of 30 mutants caught by the design.json bench against a bar of 26
+(runs/signoff_full.rst, section 4). The design is therefore not signed off
+for release at the top of either revision; the miss is listed in
+signoff/pending and below.
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
 ## Targets
 
 The table below compares the specification's targets with the figures
-measured. Each figure comes from the clean `make signoff` at commit eeafb48
-(runs/signoff_full.rst) unless its row says otherwise; where the two
-revisions differ, both are given.
+measured. Each figure comes from the clean `make signoff` of release 1.0,
+commit ac1c14c (runs/signoff_full.rst, runs K to N), unless its row says
+otherwise; where the two revisions differ, both are given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.271 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base) | runs/signoff_full.rst |
-| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (base) | runs/signoff_full.rst |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.271 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin, measured at commit a991000 on the release run's layouts) | runs/signoff_full.rst |
+| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (base; respin the same at a991000) | runs/signoff_full.rst |
 | Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
 | Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
@@ -72,10 +72,10 @@ to GDS, the lane's abstract with antenna data on every pin; full sign-off of
 both levels of both revisions; flat timing, the clock report, the IR sum,
 the layout figures, the scan shift simulation, the four-state reset check
 and the equivalence proofs of both revisions (the routed respin top through
-a copy with its twin register of bit 62 renamed, tools/README.rst); both respin changes as patches and
-as change scripts, their gate counts and the empty XOR below Metal1; the
-hand-off views of both revisions (built, not committed) and the pin order
-file.
+a copy with its twin register of bit 62 renamed, tools/README.rst); both
+respin changes as patches and as change scripts, their gate counts and the
+empty XOR below Metal1; the hand-off views of both revisions (built, not
+committed) and the pin order file; the release runs of release 1.0.
 
 Open, each listed in signoff/pending or below with its figure:
 
@@ -85,21 +85,32 @@ Open, each listed in signoff/pending or below with its figure:
   argued unreachable over five rounds of tests (runs/mutants.rst). The top
   of both revisions therefore does not pass `--release`, and the design is
   not signed off for release.
-- Release 1.0 waits for one clean `make signoff` at one commit.
 
 Limits of what was run:
 
 - The top's DRC ran the kit's main rules only (as at any release over
   10,000 cells); the lanes pass the extra rules too. Neither level checked
   metal density, which belongs to the chip.
-- Flat timing, the clock report and the IR sum ran on the base only; the
-  respin changes no cell, clock or supply.
+- Flat timing, the clock report and the IR sum of the respin
+  (`REVISION=respin`) came after the release, at commit a991000, on the
+  release run's layouts; `make signoff` runs them on the base only.
 - The lane's timing views use the flow's nominal extraction at every
   corner; flat timing, which uses the sign-off parasitics per corner,
   covers the boundary.
 - The scan shift simulation is two-state and checks the connection and
   length of each chain, not shift timing, which sign-off judges in the
   shift mode.
+- The lock check was not applicable in the clean run's base sign-off runs
+  (K and L), because the locked originals were not beside that checkout
+  when they started; it passed in the respin runs and in all four release
+  runs, which read the same limits files.
+- The self-test of the spare gate count (tests/cases/eco_count) names
+  instances and nets of the current layouts, so a new layout needs new
+  rules. flow/views/write_abstract.tcl repeats the LEF editing of
+  flow/common/write_views.tcl.
+- The respin top's proof reads a copy of the routed netlist in which the
+  twin register of bit 62 is renamed (tools/README.rst); the copy is checked
+  to differ in that one name only.
 
 ## Use
 
@@ -114,7 +125,10 @@ seen to fail on each change alone), coverage and mutants of both levels,
 builds both levels to GDS, and runs the early sign-off, the floorplan and
 routing checks, the spare-cell and scan-enable checks, the scan shift
 simulation, the equivalence proofs, flat timing, the layout figures, both
-change scripts of the respin and their spare gate counts. A CI run of a fresh clone with an empty HOME passed in 41 minutes at commit eeafb48, on a machine busy with a sign-off run.
+change scripts of the respin and their spare gate counts, and the
+self-tests of the gate count and of the renaming copy that the respin top's
+proof reads. A CI run of a fresh clone with an empty HOME passed in about 40 minutes
+at commit ac1c14c, on a machine busy with a sign-off run.
 
 `make signoff` builds both levels, signs off the lane and then the top,
 makes the respin of both levels from the routed base and signs it off, and
