@@ -127,8 +127,9 @@ routing checks, the spare-cell and scan-enable checks, the scan shift
 simulation, the equivalence proofs, flat timing, the layout figures, both
 change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
-proof reads. A CI run of a fresh clone with an empty HOME passed in about 40 minutes
-at commit ac1c14c, on a machine busy with a sign-off run.
+proof reads. A CI run of a fresh clone with an empty HOME passed at commit ac1c14c
+(about 40 minutes, on a machine busy with a sign-off run) and again at
+commit 793ff83 (36 minutes).
 
 `make signoff` builds both levels, signs off the lane and then the top,
 makes the respin of both levels from the routed base and signs it off, and
