@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------
 include flow/flow.mk
 include flow/dft.mk
-include scripts/scripts.mk
 include eco/eco.mk
 include flow/respin.mk
+include flow/parasitics.mk
+include scripts/scripts.mk
 include flow/views.mk
 
 PYTHON  ?= python3
@@ -86,16 +87,16 @@ mutants:
 # ===============================================================
 # Both levels from the netlists to GDS, the sign-off command on each in
 # turn, then the respin of both levels from the routed base and its own
-# sign-off, and the project's own measurements across the hierarchy.
+# sign-off, and the project's own measurements across the hierarchy for
+# both revisions. The top of each revision is signed off with the lane's
+# timing views from the lane's own sign-off parasitics of each corner.
 # Every step runs even when one before it fails, and the target fails at
 # the end. Each sign-off run records its figures in runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS  := fitter_lane fitter
-RESPIN_LEVELS   := fitter_lane_respin fitter_respin
-SIGNOFF_STEPS   := flat-timing clock-report ir-sum layout-figures check-route check-spares \
-                   check-scan-tree scan-sim xcheck equiv
-RESPIN_STEPS    := eco-gates-lane eco-gates-top xor-lane xor-top equiv-respin
-VIEW_STEPS      := views check-views check-pin-order
+REVISION_STEPS  := flat-timing clock-report ir-sum
+SIGNOFF_STEPS   := layout-figures check-route check-spares check-scan-tree scan-sim xcheck equiv
+RESPIN_STEPS    := eco-gates-lane eco-gates-top eco-gates-selftest xor-lane xor-top equiv-respin
+VIEW_STEPS      := views check-views
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2)
 
@@ -103,11 +104,16 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2)
 signoff:
 	$(MAKE) flow-lane flow-top
 	@status=0; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_run,$(level),--record) || status=1;) \
+	$(call signoff_run,fitter_lane,--record) || status=1; \
+	$(MAKE) lane-timing-views REVISION=base || status=1; \
+	$(call signoff_run,fitter,--record) || status=1; \
 	$(MAKE) respin respin-synth || status=1; \
-	$(foreach level,$(RESPIN_LEVELS),$(call signoff_run,$(level),--record) || status=1;) \
-	$(foreach step,$(SIGNOFF_STEPS) $(RESPIN_STEPS) $(VIEW_STEPS),$(MAKE) $(step) || status=1;) \
-	$(MAKE) views check-views REVISION=$(RESPIN) || status=1; \
+	$(call signoff_run,fitter_lane_respin,--record) || status=1; \
+	$(MAKE) lane-timing-views REVISION=respin || status=1; \
+	$(call signoff_run,fitter_respin,--record) || status=1; \
+	$(foreach revision,base respin,$(foreach step,$(REVISION_STEPS) $(VIEW_STEPS),\
+	    $(MAKE) $(step) REVISION=$(revision) || status=1;)) \
+	$(foreach step,$(SIGNOFF_STEPS) $(RESPIN_STEPS) check-pin-order,$(MAKE) $(step) || status=1;) \
 	exit $$status
 
 # Release bars on every level of both revisions, from the layouts that
@@ -115,6 +121,6 @@ signoff:
 .PHONY: release
 release:
 	@status=0; \
-	$(foreach level,$(SIGNOFF_LEVELS) $(RESPIN_LEVELS),\
+	$(foreach level,fitter_lane fitter fitter_lane_respin fitter_respin,\
 	    $(call signoff_run,$(level),--release --out build/signoff/$(level).release) || status=1;) \
 	exit $$status

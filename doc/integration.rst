@@ -256,9 +256,9 @@ The views are built from the routed databases by make views, into
 build/views/REVISION (REVISION = base by default), and are not kept in the
 repository. A respin passes REVISION=respin, whose databases lie under
 results/ihp-sg13g2/fitter/respin and fitter_lane/respin of the flow's build.
-Every input path is a make variable of its own. The base takes the lane's
-timing views that its top was laid out with, and any other revision writes
-its lane's own from its lane database first. make check-pin-order
+Every input path is a make variable of its own. Both revisions take the
+lane's timing views that their top is signed off with, which make
+lane-timing-views writes under build/views/REVISION/lane. make check-pin-order
 REVISION=respin holds the respin's pins to the committed pin order. The
 views are listed below.
 
@@ -275,31 +275,32 @@ fitter.v, fitter_lane.v            routed netlists of the top and the lane
 fitter_CORNER.spef,                parasitics of the top and the lane at
 fitter_lane_CORNER.spef            each corner
 fitter_func.sdc, fitter_shift.sdc  constraints of the two modes, as signed off
-manifest.txt                       the source of each SPEF and of the
-                                   antenna data
+manifest.txt                       the source of each view and a checksum
+                                   of each file
 =================================  ===========================================
 
 The timing views are written from the functional SDC without its
 set_driving_cell lines, which would otherwise be counted into every arc, and
 with only that corner's libraries loaded, since a view written with several
-corners loaded takes the slow clock-to-output at every corner. The lanes
-enter them through the lane's own timing views. Each SPEF is the sign-off's
-of that corner where the sign-off run is newer than the routed database.
-Otherwise the level is extracted by the router with the platform's rules,
-which hold one nominal model, so every corner gets the same nominal SPEF, and
-the manifest says so. The mode SDCs take their port budgets from the mean
-clock arrival of the layout that they are read with, through procedures of
-the sign-off command (its sdc.tcl), which they source and which must
-therefore be installed where they are read.
+corners loaded takes the slow clock-to-output at every corner. The lanes enter
+them through the lane's timing views of the same corner. Every SPEF is the
+sign-off command's extraction of its corner from the routed DEF (maximum RC at
+slow, nominal at typical, minimum RC at fast), and the lane's timing view of a
+corner is written from the lane's SPEF of that corner, so that every view and
+SPEF named after a corner holds that corner's parasitics. A missing input
+stops the view's target with its name. Each view is made again when the
+content of one of its inputs changes, judged by checksums kept under
+build/sums, never by file dates. The mode SDCs take their port budgets from
+the mean clock arrival of the layout that they are read with, through
+procedures of the sign-off command (its sdc.tcl), which they source and which
+must therefore be installed where they are read.
 
 The abstract's TopMetal1 holds only supply metal, so it carries no
 obstruction on that layer. Every TopMetal1 wire of VDD and VSS is a shape of
-the supply pins instead. The antenna data on the signal pins is the router's
-own. On four pins (hist_tvalid, rst_n, res_tvalid, s_axil_wdata[3]) it was
-compared with the cell LEF's gate and diffusion areas on their nets and
-agreed, and no other pin was compared. A script that writes the data from
-the routed database is run on the abstract once it is in the tree
-(PIN_ANTENNAS). The four unread address bits
+the supply pins instead. The antenna data on the signal pins is written
+from the routed database by the same script as the lane's
+(flow/common/pin_antennas.tcl), which also edits the lane's abstract in the
+same way (flow/common/write_abstract.tcl). The four unread address bits
 s_axil_awaddr[1:0] and s_axil_araddr[1:0] have no gate behind them and carry
 no gate area.
 

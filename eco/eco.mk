@@ -2,8 +2,8 @@
 # eco.mk : patched sources, bench and synthesis of the respin
 # ---------------------------------------------------------------
 
-RESPIN        := build/respin
-RESPIN_SRC    := $(RESPIN)/src
+ECO_BUILD     := build/respin
+RESPIN_SRC    := $(ECO_BUILD)/src
 RESPIN_COPY   := rtl model tb tests designs
 RESPIN_CHANGE := change1_weight_floor change2_clamp_flag
 ECO_PATCH      = eco/$(1).patch
@@ -47,7 +47,7 @@ respin-bench: respin-src
 # run must fail on a result beat, and the target fails if it passes or
 # fails for another reason. The numeric run reaches the weight floor and
 # the clamp run reaches bit 62.
-RESPIN_CROSS    := $(RESPIN)/cross
+RESPIN_CROSS    := $(ECO_BUILD)/cross
 CROSS_RUN_change1_weight_floor := +test=numeric
 CROSS_RUN_change2_clamp_flag   := +test=clamp
 cross_out        = build/signoff/respin_cross_$(1)
@@ -75,7 +75,7 @@ $(addprefix respin-cross-,$(RESPIN_CHANGE)): respin-cross-%:
 # ===============================================================
 # Both levels of the patched RTL, for the equivalence proofs of the
 # respin's layouts
-RESPIN_SYNTH := $(RESPIN)/synth
+RESPIN_SYNTH := $(ECO_BUILD)/synth
 respin_files  = $(call design_files,$(RESPIN_SRC)/$(1))
 
 .PHONY: respin-synth

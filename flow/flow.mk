@@ -10,6 +10,24 @@ LANES        ?= 2
 PYTHON       ?= python3
 
 # ===============================================================
+# Content checksums
+# ===============================================================
+# A rule on $(call sums,FILES) is redone when the content of one of the
+# files changes, whatever their dates. Each checksum file is rewritten
+# only when its checksum changes, and a missing input fails here by name.
+SUMS := $(PROJECT_ROOT)/build/sums
+sums  = $(foreach file,$(1),$(SUMS)$(abspath $(file)).sum)
+
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@test -f /$* || (echo "checksum: input /$* is missing"; false)
+	@sha256sum < /$* | cut -c1-64 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+# ===============================================================
 # Kit
 # ===============================================================
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -108,7 +126,7 @@ LANE_VIEWS    := $(LANE_VIEW_DIR)/fitter_lane.lef
 
 # Scripts that only read a layout start nothing again
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
-                  flow/common/pin_antennas.tcl flow/common/picture.tcl
+                  flow/common/write_abstract.tcl flow/common/pin_antennas.tcl flow/common/picture.tcl
 layout_inputs   = $(OUTLINE) constraints/$(1)_flow.sdc $(wildcard flow/$(1)/*) \
                   $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/common/*.tcl))
 
@@ -143,21 +161,32 @@ $(TOP_RESULTS)/%.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
 	$(call ORFS_MAKE,fitter) $@
 
 # ===============================================================
-# Lane views
+# Lane views for the top's flow
 # ===============================================================
-# Abstract and timing views of the lane for the top, from its routed
-# layout, each corner in a session of its own. The abstract then gets the
-# gate and diffusion areas behind each pin, for the top's antenna check.
+# Abstract and timing views of the lane for the top's layout, from its
+# routed database, each corner in a session of its own. The abstract then
+# gets the gate and diffusion areas behind each pin, for the top's
+# antenna check. The timing views carry the flow's nominal RC at every
+# corner, which is the top flow's estimate while it optimizes. Sign-off
+# reads views from each corner's own parasitics instead (views.mk).
 LANE_VIEW_STAGE ?= 6_final
 
-$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/write_views.tcl flow/common/pin_antennas.tcl
-	mkdir -p $(@D)
+# Database, view folder
+define lane_flow_views
+	mkdir -p $(2)
 	$(foreach corner,fast typ slow,\
-	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(@D) \
-	    VIEW_ODB=$< VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) flow/common/write_views.tcl > $(@D)/views_$(corner).log 2>&1 || (tail $(@D)/views_$(corner).log; false);)
-	ANTENNA_LEVEL=fitter_lane ANTENNA_ODB=$< ANTENNA_LEF=$@ \
-	    $(PNR_RUN) flow/common/pin_antennas.tcl > $(@D)/pin_antennas.log 2>&1 || (tail $(@D)/pin_antennas.log; rm -f $@; false)
+	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(2) \
+	    VIEW_ODB=$(1) VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) flow/common/write_views.tcl > $(2)/views_$(corner).log 2>&1 || (tail $(2)/views_$(corner).log; false);)
+	ANTENNA_LEVEL=fitter_lane ANTENNA_ODB=$(1) ANTENNA_LEF=$(2)/fitter_lane.lef \
+	    $(PNR_RUN) flow/common/pin_antennas.tcl > $(2)/pin_antennas.log 2>&1 \
+	    || (tail $(2)/pin_antennas.log; rm -f $(2)/fitter_lane.lef; false)
+endef
+
+LANE_VIEW_SCRIPTS := flow/common/write_views.tcl flow/common/write_abstract.tcl flow/common/pin_antennas.tcl
+
+$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(call sums,constraints/fitter_lane_flow.sdc $(LANE_VIEW_SCRIPTS))
+	$(call lane_flow_views,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb,$(@D))
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
@@ -168,7 +197,7 @@ lane-views: $(LANE_VIEWS)
 # Setup and hold of a stage at both corners in functional mode, as
 # make timing-fitter_lane STAGE=4_cts
 STAGE ?= 3_place
-lane_lib = $(if $(filter fitter,$(1)),$(LANE_VIEW_DIR)/fitter_lane_$(2).lib)
+lane_lib = $(if $(filter fitter,$(1)),$(LANE_VIEW_DIR)/fitter_lane_$(2)_nominal_rc.lib)
 
 timing-%:
 	SLOW_LIBS="$(call corner_libs,slow) $(call lane_lib,$*,slow)" \
@@ -229,7 +258,10 @@ early: early-lane early-top
 early-lane: $(LANE_RESULTS)/$(PLACED).def
 	signoff run signoff/fitter_lane.toml --early $<
 
+# The top's early run reads the lane's timing views, so that paths into
+# and out of the lanes are judged too
 early-top: $(TOP_RESULTS)/$(PLACED).def
+	$(MAKE) lane-timing-views REVISION=base
 	signoff run signoff/fitter.toml --early $<
 
 # ===============================================================

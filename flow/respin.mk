@@ -30,15 +30,9 @@ $(LANE_RESPIN)/6_final.gds: $(LANE_RESPIN)/6_1_fill.odb
 	    > $(FLOW_BUILD)/fitter_lane/logs/ihp-sg13g2/fitter_lane/$(RESPIN)/finish.log 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/fitter_lane/logs/ihp-sg13g2/fitter_lane/$(RESPIN)/finish.log; false)
 
-# Views of the respun lane for the top, each corner in a session of its own
-$(RESPIN_VIEWS): $(LANE_RESPIN)/6_final.gds flow/common/write_views.tcl flow/common/pin_antennas.tcl
-	mkdir -p $(@D)
-	$(foreach corner,fast typ slow,\
-	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(@D) \
-	    VIEW_ODB=$(LANE_RESPIN)/6_final.odb VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) flow/common/write_views.tcl > $(@D)/views_$(corner).log 2>&1 || (tail $(@D)/views_$(corner).log; false);)
-	ANTENNA_LEVEL=fitter_lane ANTENNA_ODB=$(LANE_RESPIN)/6_final.odb ANTENNA_LEF=$@ \
-	    $(PNR_RUN) flow/common/pin_antennas.tcl > $(@D)/pin_antennas.log 2>&1 || (tail $(@D)/pin_antennas.log; rm -f $@; false)
+# Views of the respun lane for the top's flow, as for the base
+$(RESPIN_VIEWS): $(LANE_RESPIN)/6_final.gds $(call sums,constraints/fitter_lane_flow.sdc $(LANE_VIEW_SCRIPTS))
+	$(call lane_flow_views,$(LANE_RESPIN)/6_final.odb,$(@D))
 
 # ===============================================================
 # Change 2: the top's clamp flag, over the respun lanes

@@ -21,23 +21,6 @@ proc need_file {path what} {
 }
 
 # ===============================================================
-# Extraction
-# ===============================================================
-# Without a sign-off SPEF, a level's routed database is extracted first
-# in a session of its own, because one session holds either a database
-# or the linked hierarchy, never both.
-if {[info exists ::env(FLAT_EXTRACT_ODB)]} {
-    read_db [need_file $::env(FLAT_EXTRACT_ODB) database]
-    set platform [need PLATFORM_DIR]
-    source $platform/setRC.tcl
-    extract_parasitics -ext_model_file [need_file $platform/rcx_patterns.rules "RC rules"]
-    file mkdir [file dirname [need FLAT_EXTRACT_SPEF]]
-    write_spef $::env(FLAT_EXTRACT_SPEF)
-    puts "flat_timing: extracted $::env(FLAT_EXTRACT_ODB) to $::env(FLAT_EXTRACT_SPEF)"
-    exit 0
-}
-
-# ===============================================================
 # Inputs
 # ===============================================================
 set corner    [need FLAT_CORNER]

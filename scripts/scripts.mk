@@ -2,7 +2,6 @@
 # scripts.mk : cross-level measurements and respin checks
 # ---------------------------------------------------------------
 REPORTS       ?= $(PROJECT_ROOT)/build/reports
-SIGNOFF_BUILD ?= $(PROJECT_ROOT)/build/signoff
 FLAT_THREADS  ?= 2
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= slow fast
@@ -14,43 +13,21 @@ FLAT_SDC_shift ?= constraints/fitter_shift.sdc
 # (REVISION, base or respin, as for the views): its routed databases,
 # its sign-off runs, and a report folder of its own for the respin.
 REVISION        ?= base
-revision_of      = $(if $(filter base,$(REVISION)),$(1),$(1)_$(REVISION))
+revision_of      = $(call signoff_config,$(1),$(REVISION))
 REVISION_REPORTS = $(if $(filter base,$(REVISION)),$(REPORTS),$(REPORTS)/$(REVISION))
-flat_results     = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(REVISION)
 
 # ===============================================================
 # Parasitics and netlists
 # ===============================================================
-# Sign-off's SPEF of a level and corner (max RC at slow, min RC at fast)
-# with the netlist it was extracted with, where that run has left them
-# and is newer than the level's routed database.
-# Otherwise the routed database is extracted here with the platform's
-# rules, at nominal RC for both corners.
-FLAT_PARASITICS  = $(REVISION_REPORTS)/flat/parasitics
-signoff_spef     = $(SIGNOFF_BUILD)/$(call revision_of,$(1))/parasitics/$(CELL_CORNER_$(2)).spef
-signoff_netlist  = $(SIGNOFF_BUILD)/$(call revision_of,$(1))/layout/final.v
-has_signoff      = $(shell test $(call signoff_spef,$(1),$(2)) -nt $(call flat_results,$(1))/6_final.odb \
-                       -a $(call signoff_netlist,$(1)) -nt $(call flat_results,$(1))/6_final.odb && echo yes)
-
-flat_spef    = $(if $(call has_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(FLAT_PARASITICS)/$(1).spef)
-flat_netlist = $(if $(call has_signoff,$(1),$(2)),$(call signoff_netlist,$(1)),$(call flat_results,$(1))/6_final.v)
-flat_source  = $(if $(call has_signoff,$(1),$(2)),sign-off SPEF at $(FLAT_RC_$(2)),extracted with the platform rules at nominal RC)
+# Each level is timed with the sign-off extraction of the corner and the
+# netlist that went with it (parasitics.mk): maximum RC at slow and
+# minimum RC at fast. A record that can't be made fails the target.
+flat_spef    = $(call parasitics_spef,$(1),$(REVISION),$(2))
+flat_netlist = $(call parasitics_netlist,$(1),$(REVISION))
+flat_source  = sign-off SPEF at $(FLAT_RC_$(2))
 FLAT_RC_slow := max RC
 FLAT_RC_fast := min RC
-
-# The routed database is no prerequisite, so that these reports never
-# start a layout. A missing one fails the extraction instead.
-flat_extract = test -f $(call flat_results,$(1))/6_final.odb -a -s $(FLAT_PARASITICS)/$(1).spef \
-               -a $(FLAT_PARASITICS)/$(1).spef -nt $(call flat_results,$(1))/6_final.odb \
-               || (mkdir -p $(FLAT_PARASITICS) && \
-               FLAT_EXTRACT_ODB=$(call flat_results,$(1))/6_final.odb FLAT_EXTRACT_SPEF=$(FLAT_PARASITICS)/$(1).spef \
-               PLATFORM_DIR=$(PLATFORM_DIR) \
-               $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_PARASITICS)/$(1).log 2>&1 \
-               || (tail $(FLAT_PARASITICS)/$(1).log; false))
-
-flat_parasitics = $(foreach level,fitter_lane fitter,\
-                      $(if $(filter $(FLAT_PARASITICS)/%,$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))),\
-                          $(call flat_extract,$(level)) &&)) true
+FLAT_RECORDS  = $(foreach level,fitter_lane fitter,$(call parasitics_record,$(level),$(REVISION)))
 
 # ===============================================================
 # Flat timing
@@ -65,9 +42,8 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_SDC=$(FLAT_S
            FLAT_REPORT=$(REVISION_REPORTS)/flat_timing_$(1)_$(2).txt
 
 .PHONY: flat-timing clock-report
-flat-timing:
+flat-timing: $(FLAT_RECORDS)
 	mkdir -p $(REVISION_REPORTS)
-	$(flat_parasitics)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    $(call flat_env,$(mode),$(corner)) $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
@@ -77,9 +53,8 @@ flat-timing:
 	exit $$status
 
 # Clock trees in functional mode
-clock-report:
+clock-report: $(FLAT_RECORDS)
 	mkdir -p $(REVISION_REPORTS)
-	$(flat_parasitics)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
 	    $(call flat_env,func,$(corner)) CLOCK_REPORT=$(REVISION_REPORTS)/clock_report_$(corner).txt \
@@ -134,7 +109,6 @@ RESPIN_REVISION ?= respin
 LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 XOR_THREADS     ?= 4
 ECO_REPORTS     := $(REPORTS)/eco
-revision_file    = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3)
 
 # Limits of the two changes. The lane's gates count once for every lane.
 ECO_LANE_GATES  := 29

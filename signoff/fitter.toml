@@ -16,7 +16,9 @@ gds   = "build/flow/fitter/results/ihp-sg13g2/fitter/base/6_final.gds"
 name = "fitter_lane"
 lef  = "build/flow/fitter_lane/views/fitter_lane.lef"
 gds  = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds"
-lib  = { slow = "build/flow/fitter_lane/views/fitter_lane_slow.lib", typical = "build/flow/fitter_lane/views/fitter_lane_typ.lib", fast = "build/flow/fitter_lane/views/fitter_lane_fast.lib" }
+# The lane's timing views of each corner are written from the lane's own
+# sign-off parasitics of that corner (make lane-timing-views)
+lib  = { slow = "build/views/base/lane/fitter_lane_slow.lib", typical = "build/views/base/lane/fitter_lane_typ.lib", fast = "build/views/base/lane/fitter_lane_fast.lib" }
 
 # The kit's extra rules take about 75 minutes a deck on this die. The
 # lanes, which hold most of the cells, pass them in their own sign-off,

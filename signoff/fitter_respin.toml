@@ -54,7 +54,9 @@ extra_rules = false
 name = "fitter_lane"
 lef  = "build/flow/fitter_lane/views_respin/fitter_lane.lef"
 gds  = "build/flow/fitter_lane/results/ihp-sg13g2/fitter_lane/respin/6_final.gds"
-lib  = { slow = "build/flow/fitter_lane/views_respin/fitter_lane_slow.lib", typical = "build/flow/fitter_lane/views_respin/fitter_lane_typ.lib", fast = "build/flow/fitter_lane/views_respin/fitter_lane_fast.lib" }
+# The lane's timing views of each corner are written from the lane's own
+# sign-off parasitics of that corner (make lane-timing-views)
+lib  = { slow = "build/views/respin/lane/fitter_lane_slow.lib", typical = "build/views/respin/lane/fitter_lane_typ.lib", fast = "build/views/respin/lane/fitter_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# write_views.tcl : one corner's timing view and the LEF of a block
+# write_views.tcl : a block's layout views for the top's flow
 # ---------------------------------------------------------------
 # One corner per session. With several corners loaded, the fast view
 # takes the slow corner's clock-to-output and hides hold misses above.
@@ -25,9 +25,12 @@ set_propagated_clock [all_clocks]
 # ===============================================================
 # Parasitics
 # ===============================================================
+# The platform's single rule set gives nominal RC, so these views are the
+# top flow's estimate at every corner. Sign-off and the hand-off views
+# use the sign-off extraction of each corner instead.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[regexp {^[56]_} [file tail $::env(VIEW_ODB)]]} {
-    set spef $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).spef
+    set spef $::env(VIEW_DIR)/$::env(VIEW_NAME)_nominal_rc.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
@@ -39,45 +42,10 @@ if {[regexp {^[56]_} [file tail $::env(VIEW_ODB)]]} {
 # Timing view
 # ===============================================================
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) \
-    $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
+    $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER)_nominal_rc.lib
 
 # ===============================================================
 # Abstract
 # ===============================================================
-set lef $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
-write_abstract_lef -bloat_occupied_layers $lef
-
-# The abstract blocks TopMetal1 over the whole block, although the block
-# has nothing on it but its supply straps, which are its pins (signals
-# end at Metal5). The top lays its own straps exactly on these, and the
-# block-wide obstruction would turn them into shorts, so the TopMetal1
-# obstruction is taken out.
-set view [open $lef]
-set lines [split [read $view] \n]
-close $view
-
-set kept {}
-set section {}
-set layer {}
-set removed 0
-foreach line $lines {
-    set words [regexp -inline -all {\S+} $line]
-    switch -- [lindex $words 0] {
-        OBS   { set section OBS }
-        LAYER { set layer [lindex $words 1] }
-        END   { set section {} }
-    }
-    if {$section eq "OBS" && $layer eq "TopMetal1" && [lindex $words 0] in {LAYER RECT POLYGON}} {
-        incr removed
-        continue
-    }
-    lappend kept $line
-}
-if {!$removed} {
-    error "write_views: the abstract has no TopMetal1 obstruction to take out"
-}
-
-set view [open $lef w]
-puts -nonewline $view [join $kept \n]
-close $view
-puts "write_views: $removed TopMetal1 obstruction lines taken out of $lef"
+set ::env(ABSTRACT_LEF) $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
+source [file join [file dirname [info script]] write_abstract.tcl]

@@ -18,12 +18,15 @@ LANE_GDS   := $(FLOW_BUILD)/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_fi
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter/synth/fitter.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/fitter_flow.sdc
 
-# The lane is a hard macro with its abstract and a view per corner
+# The lane is a hard macro with its abstract and a view per corner.
+# These views carry the lane's wires at nominal RC at every corner, the
+# layout's estimate while it optimizes. Sign-off times the top with the
+# lane's views at each corner's own parasitics.
 export ADDITIONAL_LEFS      = $(LANE_VIEWS)/fitter_lane.lef
 export ADDITIONAL_GDS       = $(LANE_GDS)
-export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/fitter_lane_slow.lib
-export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/fitter_lane_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(LANE_VIEWS)/fitter_lane_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/fitter_lane_slow_nominal_rc.lib
+export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/fitter_lane_fast_nominal_rc.lib
+export ADDITIONAL_TYP_LIBS  = $(LANE_VIEWS)/fitter_lane_typ_nominal_rc.lib
 export CORNERS              = slow fast
 
 # ===============================================================

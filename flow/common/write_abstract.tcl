@@ -1,9 +1,13 @@
 # ---------------------------------------------------------------
 # write_abstract.tcl : abstract LEF of a routed level
 # ---------------------------------------------------------------
-read_db $::env(VIEW_ODB)
+# Reads ABSTRACT_ODB unless a database is already loaded, as when the
+# lane's timing views source this after their own session
+if {[info exists ::env(ABSTRACT_ODB)]} {
+    read_db $::env(ABSTRACT_ODB)
+}
 
-set lef $::env(VIEW_LEF)
+set lef $::env(ABSTRACT_LEF)
 write_abstract_lef -bloat_occupied_layers $lef
 
 # ===============================================================
@@ -38,9 +42,20 @@ if {!$removed} {
     error "write_abstract: $lef has no TopMetal1 obstruction to take out"
 }
 
+set view [open $lef w]
+puts -nonewline $view [join $kept \n]
+close $view
+puts "write_abstract: $removed TopMetal1 obstruction lines taken out of $lef"
+
 # ===============================================================
 # Supply straps as pins
 # ===============================================================
+# The lane's straps are its supply pins already, so only the top adds
+# them (ABSTRACT_STRAP_PINS = 1).
+if {![info exists ::env(ABSTRACT_STRAP_PINS)] || !$::env(ABSTRACT_STRAP_PINS)} {
+    return
+}
+
 # Over the lanes the straps are drawn as wires after the grid, so they
 # are no pin shapes. With the obstruction gone, every TopMetal1 wire of a
 # supply net is added to the port of that net's pin, so that the abstract
@@ -99,5 +114,4 @@ if {[dict size $straps]} {
 set view [open $lef w]
 puts -nonewline $view [join $kept \n]
 close $view
-puts "write_abstract: $removed TopMetal1 obstruction lines taken out of $lef"
 puts "write_abstract: $added TopMetal1 supply wires added to the supply pins"
