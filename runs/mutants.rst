@@ -471,3 +471,71 @@ and passes every run with no mutant. The register checks are bound into the
 RTL modules by name and judge nothing in a flattened netlist, so in the
 mutant check only the checks at the clock gate cells, which keep their names,
 take effect.
+
+11 Mutant 28 at a Release
+=========================
+
+The sign-off does not accept ``--only`` with ``--release`` ("a release runs
+every check: drop --only"), and a whole release of the top needs the routed
+layout. The release's mutant count was therefore repeated with ``signoff run
+CONFIG --only mutants -j 4`` on a configuration equal to signoff/fitter.toml
+without its extra bench, so that only the bench of design.json counts, as at
+a release. The draw is the same. The runs are listed below.
+
+==========================  ==========  ==========  ==================  ========
+Configuration               All         Control     Mutant 28           Time
+==========================  ==========  ==========  ==================  ========
+signoff/fitter.toml         27 of 30    19 of 20    caught (resets,     343 s
+                                                    second testbench)
+without the extra bench     25 of 30    19 of 20    survivor            402 s
+same, with patience = 10    25 of 30    19 of 20    survivor            364 s
+==========================  ==========  ==========  ==================  ========
+
+The second row reproduces the release's figure, with no mutant proved
+equivalent or set aside in the draw over all modules. Its report reads:
+
+::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see .../mutants/mutants.csv
+    note: survivor 28 (all): rtl/fitter_lane.sv:101: g_lane[0].u_lane.test_mode stuck at 0 in 'scan_en || test_mode', in the logic of g_lane[1].u_lane.u_accumulator.u_gate_even.test_enable
+    28,all,survived,,"rtl/fitter_lane.sv:101: g_lane[0].u_lane.test_mode stuck at 0 in 'scan_en || test_mode', in the logic of g_lane[1].u_lane.u_accumulator.u_gate_even.test_enable"
+
+The mutant is placed in lane 1's ``test_enable = scan_en || test_mode``, and
+lane 0's name for test_mode is the flattened alias of the top's port. In the
+mutated netlist the expression becomes ``scan_en || (test_mode & ~on[28])``,
+and it drives only the SCE pins of the six sg13g2_slgcp_1 cells of lane 1
+(u_gate_pipe, u_gate_even, u_gate_odd and u_gate_pair of the accumulator,
+u_clock_gate and u_state_gate of the generator). The cell's latch takes
+GATE or SCE while CLK is low. With scan_en and test_mode held at 0, as the
+[[inserted]] entry of the configuration holds them, SCE is 0 with and without
+the mutant, and nothing changes. The mutant shows only while test_mode is
+high and scan_en low, where lane 1's gates follow their enables instead of
+passing clk. That is the case which the sign-off's description of the mutant
+check sets aside.
+
+The check ran that analysis. It proves every mutant against the RTL, and
+after the twelve runs pass on a survivor it runs a second analysis of the
+whole design, each under a CPU limit. For mutant 28 the proof
+(``prlimit --cpu=20``, ABC's dprove) left an empty log, and the second
+analysis (``prlimit --cpu=18``, PDR) reached frame 52 and stopped without a
+verdict. The last line of its log (proofs/spread28.log) reads:
+
+::
+
+    52 : ... 33 38 30 34 28 32 31 27 46 39 34 30 63 88 95 71 59 30 673      86   576     13.56 sec
+
+The same analysis ended with "Property proved" on mutants 102 and 103, the two
+proved equivalent in the control draw. The report gives no note of the cut-off
+analysis, and mutant 28 stays a survivor, as the sign-off's description says
+of an analysis that does not finish on a large design. The rule therefore
+covers mutant 28, and the release did not apply it because the analysis ran
+out of time. With ``patience = 10`` both limits stayed at 18 and 20 s and the
+result was the same, so patience, the configuration's key for time-outs,
+does not lengthen them.
+
+A mutant set aside is replaced by another draw, so even a finished analysis
+would move the figure only if the replacement were caught. The whole release
+was not run, so a difference between ``--release`` and the repeated count in
+how the set-aside analysis is applied was not seen. The bound check at the
+clock gate cells catches mutant 28 in the resets run of the second
+testbench, as section 10 gives.
