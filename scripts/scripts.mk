@@ -206,40 +206,56 @@ xor-selftest:
 	grep "$(xor_expected_truncated)" $(XOR_SELFTEST)/truncated.log
 	rm -f $(XOR_SELFTEST)/*.gds
 
-# Spare rewiring by the edit rules of tests/cases/eco_count on copies of
-# the base netlists. Each case must pass or fail as named, a failure with
-# the expected message. The lane cases are written for two lanes, so they
-# count two copies whatever LANES is.
+# Copies of each level's respin with one edit by tests/netlist_edit.py,
+# which picks its spares, flops and cells by query. The gate cases wire
+# in as many free spares as bring the respin's own count to the limit,
+# then one more. Each case must pass or fail as named, a failure with the
+# expected message.
 ECO_SELFTEST := $(ECO_REPORTS)/eco_gates_selftest
-ECO_CASES    := tests/cases/eco_count
+eco_base      = $(call revision_file,$(1),$(BASE_REVISION),6_final.v)
+eco_respin    = $(call revision_file,$(1),$(RESPIN_REVISION),6_final.v)
 
-# The copy is made first, so that a case that must fail fails only in the
-# count
-eco_copy = $(PYTHON) tests/netlist_edit.py --input $(call revision_file,$(1),$(BASE_REVISION),6_final.v) \
-               --output $(ECO_SELFTEST)/$(2).v --rules $(foreach rules,$(3),$(ECO_CASES)/$(rules).rules)
-eco_case = $(call eco_$(3),$(call revision_file,$(1),$(BASE_REVISION),6_final.v),$(ECO_SELFTEST)/$(2).v,2) \
-               > $(ECO_SELFTEST)/$(2).log
+# Copy of the respin with an edit (level, case, edit) and its count
+# against the base (level, case, lane or top)
+eco_edit  = $(PYTHON) tests/netlist_edit.py $(3) --input $(call eco_respin,$(1)) --output $(ECO_SELFTEST)/$(2).v \
+                > $(ECO_SELFTEST)/$(2).edit || (cat $(ECO_SELFTEST)/$(2).edit; false)
+eco_count = $(call eco_$(3),$(call eco_base,$(1)),$(ECO_SELFTEST)/$(2).v) > $(ECO_SELFTEST)/$(2).log
+
+# Gates a copy in the respin's own count, and the instance an edit chose
+eco_used   = $$(sed -n 's/^count_eco_gates: \([0-9]*\) gates a copy, .*/\1/p' $(ECO_SELFTEST)/$(1)_respin.log)
+eco_chosen = $$(sed -n 's/^netlist_edit: chose \([^,]*\),.*/\1/p' $(ECO_SELFTEST)/$(1).edit)
+
+# A case that must fail: level, lane or top, case, edit, message with
+# $$name for the chosen instance
+define eco_failing
+	$(call eco_edit,$(1),$(2)_$(3),$(4))
+	! $(call eco_count,$(1),$(2)_$(3),$(2))
+	name="$(call eco_chosen,$(2)_$(3))" && test -n "$$name" && grep -F "count_eco_gates: $(5)" $(ECO_SELFTEST)/$(2)_$(3).log
+endef
+
+# Cases of one level: level, lane or top, copies, gate limit, spare flops
+define eco_level
+	$(call eco_$(2),$(call eco_base,$(1)),$(call eco_respin,$(1))) > $(ECO_SELFTEST)/$(2)_respin.log \
+	    || (cat $(ECO_SELFTEST)/$(2)_respin.log; false)
+	grep "gates a copy," $(ECO_SELFTEST)/$(2)_respin.log
+	$(call eco_edit,$(1),$(2)_within,add-gates --count $$(( $(4) / $(3) - $(call eco_used,$(2)) )))
+	$(call eco_count,$(1),$(2)_within,$(2)) || (cat $(ECO_SELFTEST)/$(2)_within.log; false)
+	grep -x "count_eco_gates: $$(( $(4) / $(3) )) gates a copy, $(3) copies, $$(( $(4) / $(3) * $(3) )) in all (at most $(4)), $(5) spare flops (exactly $(5))" \
+	    $(ECO_SELFTEST)/$(2)_within.log
+	$(call eco_edit,$(1),$(2)_over,add-gates --count $$(( $(4) / $(3) - $(call eco_used,$(2)) + 1 )))
+	! $(call eco_count,$(1),$(2)_over,$(2))
+	grep -x "count_eco_gates: $$(( $(4) / $(3) + 1 )) gates a copy times $(3) is $$(( ($(4) / $(3) + 1) * $(3) )), over $(4)" \
+	    $(ECO_SELFTEST)/$(2)_over.log
+	$(call eco_failing,$(1),$(2),scan_in,flop-pin --pin SCD,spare flop $$name: SCD moved from)
+	$(call eco_failing,$(1),$(2),scan_enable,flop-pin --pin SCE,spare flop $$name: SCE moved from)
+	$(call eco_failing,$(1),$(2),clock,flop-pin --pin CLK,spare flop $$name: CLK moved from)
+	$(call eco_failing,$(1),$(2),spare_master,resize --spare,spare $$name changed its master from)
+	$(call eco_failing,$(1),$(2),base_master,resize,cell $$name changed its master from)
+endef
 
 .PHONY: eco-gates-selftest
 eco-gates-selftest:
 	mkdir -p $(ECO_SELFTEST)
-	$(call eco_copy,fitter_lane,lane_within,lane_within)
-	$(call eco_case,fitter_lane,lane_within,lane) || (cat $(ECO_SELFTEST)/lane_within.log; false)
-	grep -x "count_eco_gates: 14 gates a copy, 2 copies, 28 in all (at most 29), 0 spare flops (exactly 0)" \
-	    $(ECO_SELFTEST)/lane_within.log
-	$(call eco_copy,fitter_lane,lane_one_more,lane_within lane_one_more)
-	! $(call eco_case,fitter_lane,lane_one_more,lane)
-	grep -x "count_eco_gates: 15 gates a copy times 2 is 30, over 29" $(ECO_SELFTEST)/lane_one_more.log
-	$(call eco_copy,fitter,top_within,top_within)
-	$(call eco_case,fitter,top_within,top) || (cat $(ECO_SELFTEST)/top_within.log; false)
-	grep -x "count_eco_gates: 3 gates a copy, 1 copies, 3 in all (at most 19), 1 spare flops (exactly 1)" \
-	    $(ECO_SELFTEST)/top_within.log
-	$(call eco_copy,fitter,top_clock,top_within top_clock)
-	! $(call eco_case,fitter,top_clock,top)
-	grep "count_eco_gates: spare flop spare_19_5_flop_0: CLK moved" $(ECO_SELFTEST)/top_clock.log
-	sed 's/^ sg13g2_inv_1 spare_5_2_inv_0 / sg13g2_inv_2 spare_5_2_inv_0 /' \
-	    $(call revision_file,fitter_lane,$(BASE_REVISION),6_final.v) > $(ECO_SELFTEST)/lane_master.v
-	! $(call eco_lane,$(call revision_file,fitter_lane,$(BASE_REVISION),6_final.v),$(ECO_SELFTEST)/lane_master.v,2) \
-	    > $(ECO_SELFTEST)/lane_master.log
-	grep "count_eco_gates: spare spare_5_2_inv_0 changed its master" $(ECO_SELFTEST)/lane_master.log
+	$(call eco_level,fitter_lane,lane,$(LANES),$(ECO_LANE_GATES),$(ECO_LANE_FLOPS))
+	$(call eco_level,fitter,top,1,$(ECO_TOP_GATES),$(ECO_TOP_FLOPS))
 	rm -f $(ECO_SELFTEST)/*.v

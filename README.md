@@ -104,9 +104,7 @@ Limits of what was run:
   (K and L), because the locked originals were not beside that checkout
   when they started; it passed in the respin runs and in all four release
   runs, which read the same limits files.
-- The self-test of the spare gate count (tests/cases/eco_count) names
-  instances and nets of the current layouts, so a new layout needs new
-  rules. flow/views/write_abstract.tcl repeats the LEF editing of
+- flow/views/write_abstract.tcl repeats the LEF editing of
   flow/common/write_views.tcl.
 - The respin top's proof reads a copy of the routed netlist in which the
   twin register of bit 62 is renamed (tools/README.rst); the copy is checked
