@@ -535,7 +535,12 @@ does not lengthen them.
 
 A mutant set aside is replaced by another draw, so even a finished analysis
 would move the figure only if the replacement were caught. The whole release
-was not run, so a difference between ``--release`` and the repeated count in
-how the set-aside analysis is applied was not seen. The bound check at the
-clock gate cells catches mutant 28 in the resets run of the second
-testbench, as section 10 gives.
+runs, made later, agree with the repeated count, as given at the end of this
+section. The bound check at the clock gate cells catches mutant 28 in the
+resets run of the second testbench, as section 10 gives.
+
+The release runs of release 1.1 (runs/signoff_full.rst, section 4) gave the
+same lines at both tops: 25 of 30 caught, no mutant set aside, and the note
+on survivor 28 above. There too the second analysis of mutant 28
+(proofs/spread28.log) stopped without a verdict after about 15 s, at frame
+52 at the base's top and at frame 70 at the respin's.

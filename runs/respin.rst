@@ -117,7 +117,7 @@ it takes registers as free. The script now also moves the base register's
 D pin onto the spare flop's next value, so that the base register is the
 spare flop's twin and pairs with the RTL (commit 13cec77). This rewires a
 second base cell and uses no further spare. Run J then passed, as listed in
-runs/signoff_full.rst, section 5. The project's own proof of the routed
+runs/signoff_full.rst, section 6. The project's own proof of the routed
 respin top, which takes registers as free, then gave no answer on the twin
 registers (the checker exited 2). The checker takes a register's name as the first
 guess of its partner, and the twin carries the RTL's name of bit 62 but
@@ -129,7 +129,7 @@ tools/README.rst).
 The clean ``make signoff`` of commit ac1c14c then made the respin of both
 levels once more from its own routed base, with the same spares and the
 same figures, and signed off both (runs M and N of runs/signoff_full.rst,
-section 1). All four proofs of the respin, the gate counts and the XOR
+section 5). All four proofs of the respin, the gate counts and the XOR
 passed in the same run. The figures below are those of runs M and N, and
 equal those of runs H and J.
 

@@ -203,3 +203,43 @@ paths and the reports.
      - 0
      - 776,685
      - respin.rst
+   * - 9
+     - fitter_lane
+     - clean make signoff (70ae44b), full sign-off
+     - +0.265 (sign-off +0.027)
+     - 0
+     - +0.101 (sign-off +0.098)
+     - 0
+     - 0
+     - 684,201
+     - signoff_full.rst
+   * - 9
+     - fitter
+     - clean make signoff (70ae44b), full sign-off with the lane's views at each corner's parasitics
+     - +0.368 (sign-off +0.232)
+     - 0
+     - +0.098 (sign-off +0.103)
+     - 0
+     - 0
+     - 776,685
+     - signoff_full.rst, lane_views.rst
+   * - 9
+     - fitter_lane
+     - respin of run 9, full sign-off
+     - sign-off +0.028
+     - 0
+     - sign-off +0.098
+     - 0
+     - 0
+     - 684,201
+     - signoff_full.rst
+   * - 9
+     - fitter
+     - respin of run 9, full sign-off
+     - sign-off +0.228
+     - 0
+     - sign-off +0.103
+     - 0
+     - 0
+     - 776,685
+     - signoff_full.rst

@@ -12,7 +12,7 @@ fitter,hold_slack_ns,0.103392
 fitter,lane_cycles_per_pixel,7820.16
 fitter,period_ns,6.451
 fitter,power_mw,148.065
-fitter,setup_slack_ns,0.270868
+fitter,setup_slack_ns,0.232248
 fitter,synth_cells,30645
 fitter,timed_endpoints,31054
 fitter,wire_length_um,2.44165e+06

@@ -5,53 +5,50 @@ Full Sign-off of Both Revisions
 1 Clean Run
 ===========
 
-``make signoff`` was run once from a clean checkout of commit ac1c14c, with
-build/ empty, at four flow threads and eight sign-off threads. It built both
-levels from the RTL to GDS, signed off the lane and then the top, made the
-respin of both levels from the routed base, signed it off, and ran the
-project's own checks, the respin checks and the views of both revisions.
-It took 130 minutes and exited 0. The verdicts are listed below.
+``make signoff`` was run once from a clean checkout of commit 70ae44b (release
+1.1), with build/ empty and the locked limits beside the checkout as at CI,
+at four flow threads and eight sign-off threads. It built both levels from
+the RTL to GDS, signed off the lane, wrote the lane's timing views from its
+sign-off parasitics of each corner and signed off the top, made the respin
+of both levels from the routed base and signed it off in the same way, and
+ran the project's checks of both revisions. It took 84 minutes and exited 0.
+The verdicts are listed below, with the time of each run.
 
 ====  ==================  ==============  ====================================
 Run   Configuration       Time            Verdict
 ====  ==================  ==============  ====================================
-K     fitter_lane         37 min          SIGNOFF PASS, 28 passed
-L     fitter              18 min          SIGNOFF PASS, 29 passed
-M     fitter_lane_respin  34 min          SIGNOFF PASS, 30 passed
-N     fitter_respin       17 min          SIGNOFF PASS, 31 passed
+O     fitter_lane         20 min          SIGNOFF PASS, 29 passed
+P     fitter              9 min           SIGNOFF PASS, 30 passed
+Q     fitter_lane_respin  20 min          SIGNOFF PASS, 30 passed
+R     fitter_respin       10 min          SIGNOFF PASS, 31 passed
 ====  ==================  ==============  ====================================
 
 The verdict lines read as follows.
 
 ::
 
-    SIGNOFF PASS fitter_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS fitter: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS fitter_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS fitter_lane_respin: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS fitter_respin: 31 passed; not applicable: rebuilt, faults, record
 
-The lock check compares the project's copies of the specification's limits
-with the locked originals, which the sign-off command looks for in a folder
-beside the checkout. The clean checkout had none when runs K and L started,
-so their lock check was not applicable; the folder was in place from run M
-on, and runs M and N and all four release runs (section 4) passed it. The
-limits files are the same in all four configurations, and ``make test``
-validates both levels' configurations as well.
-
-Every figure that ``--record`` wrote to runs/signoff.csv equals the one of
-the clean run of commit eeafb48 (section 5): the layouts are the same, since
-every stage runs at a fixed thread count, and the file did not change.
+The lock check was judged and passed in all four runs ("0 of 2 locked files
+are missing or changed"). Of the figures that ``--record`` wrote to
+runs/signoff.csv, only the top's setup slack changed (+0.270868 to +0.232248
+ns), because the top is now timed with the lane's views at each corner's
+parasitics (runs/lane_views.rst). Every other figure equals that of release
+1.0, since the layouts of both levels and both revisions are the same.
 
 2 Figures
 =========
 
-The main figures of runs K to N are listed below. Slack is the
-worst over both modes and all three corners.
+The main figures of runs O to R are listed below. Slack is the worst over
+both modes and all three corners.
 
 ======================  ===============  ============  ===============  =============
-Figure                  Lane, K          Top, L        Lane respin, M   Top respin, N
+Figure                  Lane, O          Top, P        Lane respin, Q   Top respin, R
 ======================  ===============  ============  ===============  =============
-setup slack (ns)        +0.027           +0.271        +0.028           +0.228
+setup slack (ns)        +0.027           +0.232        +0.028           +0.228
 hold slack (ns)         +0.098           +0.103        +0.098           +0.103
 power, workload (mW)    53.98            148.07        54.02            148.14
 static IR drop          0.093%           0.27%         0.093%           0.27%
@@ -71,33 +68,39 @@ which run as a bench of their own ([[extra_bench]]). The design.json bench
 alone catches 25 of 30, which is what a release counts (section 4). The
 top's DRC ran the kit's main rules (decks.extra_rules is false, as at any
 release over 10,000 cells), and took the lanes as clean from their own run.
-Both RTL checks rest on a proof but for 42 (base) and 68 (respin) of about
-22,700 compare points in the solver's multiplier, which rest on 20,000
+The RTL checks rest on a proof but for the solver's and the lane's
+multipliers: 42 (base) and 68 (respin) of about 22,700 compare points at the
+top, and 577 (base) and 579 (respin) of 10,476 in the lane, rest on 20,000
 random cycles. Neither level checked metal density.
 
 3 Project Checks
 ================
 
-The project's checks of the same ``make signoff`` gave the results below,
-on the layouts of runs K and L with their sign-off parasitics, and on the
-respin of runs M and N.
+The project's checks of the same ``make signoff`` gave the results below, on
+the layouts of runs O to R with the sign-off command's parasitics of each
+corner. Flat timing, the clock report, the IR sum and the views ran for both
+revisions.
 
 ==================  =============================================================
 Check               Result
 ==================  =============================================================
-flat-timing         func: setup +0.026 ns and hold +0.282 ns at slow, setup
-                    +1.332 ns and hold +0.099 ns at fast; shift: +6.845 and
-                    +0.282 ns at slow, +7.391 and +0.099 ns at fast. The lanes'
-                    inputs have +0.276 and +0.359 ns setup at slow.
+flat-timing         base, func: setup +0.026 ns and hold +0.282 ns at slow,
+                    setup +1.332 ns and hold +0.099 ns at fast; shift: +6.845
+                    and +0.282 ns at slow, +7.391 and +0.099 ns at fast. The
+                    lanes' inputs have +0.276 and +0.359 ns setup at slow and
+                    +0.275 and +0.363 ns hold at fast. The respin gives the
+                    same figures but for func setup at slow, +0.027 ns.
 clock-report        clk at the top's flops 1.956 to 2.151 ns, at the lanes'
                     flops 1.872 to 2.022 ns, 0.278 ns over both levels (slow);
-                    axil_clk 0.091 ns ahead of clk at the top's flops
+                    axil_clk 0.091 ns ahead of clk at the top's flops; the
+                    same in both revisions
 ir-sum              VDD 1.12 mV in the lane and 0.08 mV in the top at the
-                    lane's pins, 0.10% in all; VSS 0.09%. The top's worst drop
-                    anywhere is 3.18 mV (0.27%)
-layout-figures      lane start 61.9%; the block 58.6% over the top's core, the
-                    top's own cells 53.2% beside the lanes; die 3,039.36 x
-                    1,519.56 um, aspect 2.0002, every pin on its edge
+                    lane's pins, 1.19 mV (0.10%) in all; VSS 0.09%. The top's
+                    worst drop anywhere is 3.18 mV (0.27%). The same in both
+                    revisions
+layout-figures      lane start 61.9%; the top's own cells 53.2% beside the
+                    lanes; die 3,039.36 x 1,519.56 um, aspect 2.0002, every
+                    pin on its edge
 check-route         0 router DRC markers, no overflow or antenna violation,
                     flow slack positive at both levels
 check-spares        lane 2.65%, top 3.56%, a group in each of the 70 tiles of
@@ -113,43 +116,41 @@ equiv               lane 1,071 and top 582 compare points equal; a netlist
 eco-gates           lane 4 gates a copy, 8 in all (at most 29), no flop; top
                     3 gates (at most 19) and 1 spare flop, clocked and in its
                     chain
+eco-gates-selftest  every case made by query from the respin netlists: the
+                    limits reached exactly (28 and 19 gates) pass, one gate
+                    more, a spare flop's scan input, scan enable or clock
+                    moved, and a spare or base cell resized each fail
 xor                 every layer below Metal1 equal between base and respin,
-                    lane (9 layers, 23 s) and top (9 layers, 44 s)
+                    lane (9 layers, 19 s) and top (9 layers, 34 s)
 equiv-respin        all four respin netlists equal to the patched RTL: lane
-                    1,071 compare points (synthesized 22.4 s, routed 13.0 s),
-                    top 582 (10.8 s, and 30.7 s on the routed copy with the
+                    1,071 compare points (synthesized 19.2 s, routed 8.4 s),
+                    top 582 (7.6 s, and 26.6 s on the routed copy with the
                     twin register of bit 62 renamed, tools/README.rst)
-views               both revisions' views built and read back (check-views)
+views               both revisions' views built and read back (check-views),
+                    every SPEF and the lane's timing views from the sign-off
+                    extraction of their corner
+check-pin-order     doc/fitter_pin_order.csv matches the routed DEF
 ==================  =============================================================
-
-After the run, ``make flat-timing clock-report ir-sum REVISION=respin``
-(commit a991000, which adds REVISION to these targets and leaves the base's
-commands as they were) read the respin layouts and sign-off parasitics of
-runs M and N in the same build. Its figures are those of the base but for
-the func setup slack at slow, +0.027 ns for +0.026 ns: hold +0.099 ns at
-fast and +0.282 ns at slow, shift +6.845 and +7.391 ns, the same clock
-arrivals (clk 1.872 to 2.151 ns over both levels at slow), and the same
-drops (VDD 0.10%, VSS 0.09%). The respin's slack at the changed pins is
-given in runs/respin.rst.
 
 4 Release Runs
 ==============
 
 ``make release`` applied the release bars to the four configurations in the
-same build at commit ac1c14c, right after the clean run, with
-runs/signoff.csv as written by runs K to N, so that the record check
+same build at commit 70ae44b, right after the clean run, with
+runs/signoff.csv as written by runs O to R, so that the record check
 compared the figures rather than writing them. A release leaves out the
 kit's extra DRC rules over 10,000 cells and counts only the design.json
-bench. It took 67 minutes. The verdicts are listed below.
+bench. It took 43 minutes and exited non-zero. The verdicts are listed
+below.
 
 ===================  ========  ==============================================================
 Configuration        Time      Release verdict
 ===================  ========  ==============================================================
-fitter_lane          18 min    SIGNOFF PASS, 30 passed, record judged
-fitter               20 min    SIGNOFF FAIL, 30 passed, mutants failed: 25 of 30 (at least
+fitter_lane          10 min    SIGNOFF PASS, 30 passed, lock and record judged
+fitter               11 min    SIGNOFF FAIL, 30 passed, mutants failed: 25 of 30 (at least
                                85%, so 26)
-fitter_lane_respin   14 min    SIGNOFF PASS, 31 passed, record judged
-fitter_respin        16 min    SIGNOFF FAIL, 31 passed, mutants failed: 25 of 30
+fitter_lane_respin   10 min    SIGNOFF PASS, 31 passed, lock and record judged
+fitter_respin        12 min    SIGNOFF FAIL, 31 passed, mutants failed: 25 of 30
 ===================  ========  ==============================================================
 
 ::
@@ -159,24 +160,42 @@ fitter_respin        16 min    SIGNOFF FAIL, 31 passed, mutants failed: 25 of 30
     SIGNOFF PASS fitter_lane_respin: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL fitter_respin (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
 
-    FAIL  mutants      1 of 2 items passed, 1177 s
+    FAIL  mutants      1 of 2 items passed, 663 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 28 (all): rtl/fitter_lane.sv:101: g_lane[0].u_lane.test_mode stuck at 0 in
+            'scan_en || test_mode', in the logic of g_lane[1].u_lane.u_accumulator.u_gate_even.test_enable
 
-The top of each revision failed only the mutant bar, with 25 of 30 caught
-by the design.json bench alone against 26, and the sign-off command proved
-none of the five survivors equivalent. Neither revision's top is therefore
-signed off for release, and ``make release`` exited non-zero. Every other
-check of all four runs passed, the lock and record checks among them. The
-survivors are those of runs/mutants.rst, section 9 (mutants 1, 4, 13, 28
-and 29); the bound checks of tb/fitter_tb_checks.sv catch 1 and 28, and the
+The top of each revision failed only the mutant bar, with 25 of 30 caught by
+the design.json bench alone against 26, none of the five survivors (1, 4,
+13, 28 and 29) proved equivalent or set aside. Neither revision's top is
+therefore signed off for release. Every other check of all four runs passed,
+the lock and record checks among them. Mutant 28 is of the kind that the
+command's rule sets aside, but its analysis stopped without a verdict at
+both tops (runs/mutants.rst, section 11), and the bound check at the clock
+gate cells stands in for it. The bound checks catch mutant 1 too, and the
 other three were argued unreachable from the ports.
 
-5 Earlier Runs
+5 Release 1.0
+=============
+
+The clean ``make signoff`` of release 1.0 (commit ac1c14c, 130 minutes) gave
+SIGNOFF PASS for fitter_lane (run K, 28 passed), fitter (L, 29),
+fitter_lane_respin (M, 30) and fitter_respin (N, 31), with the figures of
+section 2 but for the top's setup slack, +0.271 ns, read through the lane's
+views at nominal RC. The lock check was not applicable in runs K and L,
+because the locked originals were not beside that checkout when they
+started. Flat timing, the clock report and the IR sum of the respin were
+run after it, at commit a991000, with the figures of section 3. ``make
+release`` in that build (67 minutes) gave SIGNOFF PASS for both lanes and
+SIGNOFF FAIL for both tops on the mutant bar alone, 25 of 30 by the
+design.json bench against 26, none of the five survivors proved equivalent.
+
+6 Earlier Runs
 ==============
 
 The clean ``make signoff`` of commit eeafb48 (149 minutes) gave SIGNOFF
 PASS for fitter_lane (run F, 29 passed), fitter (G, 30) and
-fitter_lane_respin (H, 30) with the same figures as runs K to M. Its
+fitter_lane_respin (H, 30) with the figures of runs K to M. Its
 fitter_respin run (I) failed sign-off's equiv and rtl checks, as shown
 below.
 

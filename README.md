@@ -15,32 +15,49 @@ changes with base spare cells (doc/specification.rst, section 10): the
 Neyman weight floor rises from one count to two, and bit 62 of the second
 result beat carries the clamp flag.
 
-Release 1.0 is commit ac1c14c. A `make signoff` from a clean checkout of
-that commit built both levels, signed off both revisions at both levels
-(SIGNOFF PASS for fitter_lane, fitter, fitter_lane_respin and
-fitter_respin), and passed every project script, with the XOR of the layers
-below Metal1 between the two revisions empty at both levels
-(runs/signoff_full.rst, runs K to N). `make release` in the same build then
-applied the release bars: both lanes pass
-(`--release`, SIGNOFF PASS), and both tops fail only the release mutant bar,
-25 of 30 mutants caught by the design.json bench against a bar of 26
-(runs/signoff_full.rst, section 4). The design is therefore not signed off
-for release at the top of either revision; the miss is listed in
-signoff/pending and below.
+Release 1.1 is commit 70ae44b. A `make signoff` from a clean checkout of
+that commit, with the locked limits beside it, built both levels, signed off
+both revisions at both levels (SIGNOFF PASS for fitter_lane, fitter,
+fitter_lane_respin and fitter_respin, the lock judged in each), and passed
+every project script for both revisions, with the XOR of the layers below
+Metal1 between the two revisions empty at both levels
+(runs/signoff_full.rst, runs O to R). `make release` in the same build then
+applied the release bars: both lanes pass (`--release`, SIGNOFF PASS), and
+both tops fail only the release mutant bar, 25 of 30 mutants caught by the
+design.json bench against a bar of 26 (runs/signoff_full.rst, section 4).
+The design is therefore not signed off for release at the top of either
+revision; the miss is listed in signoff/pending and below.
+
+Release 1.1 changes no RTL and no layout of either revision. Against release
+1.0, commit ac1c14c, whose fresh clone still builds both levels to GDS with
+the same routed DEFs, release 1.1 changes the following:
+
+- The top's sign-off, its hand-off timing views and flat timing read the
+  lane at each corner's own sign-off parasitics. The lane's timing views
+  were at nominal RC before, and the base top's setup slack reads +0.232 ns
+  for +0.271 ns (runs/lane_views.rst).
+- `make signoff` runs flat timing, the clock report, the IR sum and the
+  views for both revisions.
+- Views, parasitics and reports are remade when their inputs' content
+  changes, never by file dates, and a missing input fails by name.
+- The spare gate count's self-test makes its cases by query from the respun
+  netlists, so it holds on any layout.
+- Mutant 28's handling at a release is recorded (runs/mutants.rst,
+  section 11).
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
 ## Targets
 
 The table below compares the specification's targets with the figures
-measured. Each figure comes from the clean `make signoff` of release 1.0,
-commit ac1c14c (runs/signoff_full.rst, runs K to N), unless its row says
+measured. Each figure comes from the clean `make signoff` of release 1.1,
+commit 70ae44b (runs/signoff_full.rst, runs O to R), unless its row says
 otherwise; where the two revisions differ, both are given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.271 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin, measured at commit a991000 on the release run's layouts) | runs/signoff_full.rst |
-| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (base; respin the same at a991000) | runs/signoff_full.rst |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.232 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin) | runs/signoff_full.rst |
+| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (both revisions) | runs/signoff_full.rst |
 | Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
 | Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
@@ -53,7 +70,7 @@ otherwise; where the two revisions differ, both are given.
 | Scan | 4 chains a lane, 4 core and 1 AXI4-Lite chain at the top | 820 to 821 flops a lane chain, 1,878 to 1,879 a core chain, 84 in the AXI4-Lite chain; all 13 shift in simulation | runs/signoff_full.rst |
 | Spare cells | 2% of cell area, a group per 150 um square | lane 2.65%, top 3.56%, a group in each of the 70 tiles of each level | runs/signoff_full.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels of both revisions | runs/signoff_full.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 with the bound checks, 25 of 30 by the design.json bench alone, which is what a release counts | runs/mutants.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 with the bound checks, 25 of 30 by the design.json bench alone, which is what a release counts (mutant 28 of those five survivors is of a kind that the sign-off sets aside, but its analysis does not finish) | runs/mutants.rst |
 | Change 1 (respin) | under 30 gates over every accumulator | 4 spare gates a lane, 8 in all | eco-gates-lane |
 | Change 2 (respin) | one spare flop, under 20 gates | 1 spare flop and 3 spare gates | eco-gates-top |
 | Respin frozen layers | XOR below Metal1 empty; no base cell added, moved, resized or removed | XOR empty at both levels; 0 cells added, moved, resized or removed (frozen check) | xor-lane, xor-top, runs/respin.rst |
@@ -75,37 +92,35 @@ and the equivalence proofs of both revisions (the routed respin top through
 a copy with its twin register of bit 62 renamed, tools/README.rst); both
 respin changes as patches and as change scripts, their gate counts and the
 empty XOR below Metal1; the hand-off views of both revisions (built, not
-committed) and the pin order file; the release runs of release 1.0.
+committed) and the pin order file; the release runs of release 1.1.
 
 Open, each listed in signoff/pending or below with its figure:
 
 - Release mutant bar at the top: a release counts only the design.json
-  bench, which catches 25 of 30 (bar 26). The two survivors that the bound
-  checks catch change no port in functional use, and the other three were
-  argued unreachable over five rounds of tests (runs/mutants.rst). The top
-  of both revisions therefore does not pass `--release`, and the design is
-  not signed off for release.
+  bench, which catches 25 of 30 (bar 26). One survivor, mutant 28 (test_mode
+  stuck at 0 in lane 1's clock gate test enable), is of the kind that the
+  sign-off's own rule sets aside, since the configuration holds test_mode at
+  0, but the command's analysis of it stops at a CPU limit, so the release
+  counts it (a 'tool:' row in signoff/pending, runs/mutants.rst, section
+  11). The bound check at every clock gate cell (clock_gate_check in
+  tb/fitter_tb_checks.sv) catches it and stands in. Of the other four
+  survivors, the bound checks catch mutant 1, and mutants 4, 13 and 29 were
+  argued unreachable over five rounds of tests. The top of both revisions
+  therefore does not pass `--release`, and the design is not signed off for
+  release.
 
 Limits of what was run:
 
 - The top's DRC ran the kit's main rules only (as at any release over
   10,000 cells); the lanes pass the extra rules too. Neither level checked
   metal density, which belongs to the chip.
-- Flat timing, the clock report and the IR sum of the respin
-  (`REVISION=respin`) came after the release, at commit a991000, on the
-  release run's layouts; `make signoff` runs them on the base only.
-- The lane's timing views use the flow's nominal extraction at every
-  corner; flat timing, which uses the sign-off parasitics per corner,
-  covers the boundary.
+- The top's layout was optimized against the lane's views at nominal RC,
+  the flow's estimate; sign-off, flat timing and the hand-off views use the
+  sign-off parasitics of each corner, which read the lane's boundary arcs
+  up to 0.33 ns slower at slow (runs/lane_views.rst).
 - The scan shift simulation is two-state and checks the connection and
   length of each chain, not shift timing, which sign-off judges in the
   shift mode.
-- The lock check was not applicable in the clean run's base sign-off runs
-  (K and L), because the locked originals were not beside that checkout
-  when they started; it passed in the respin runs and in all four release
-  runs, which read the same limits files.
-- flow/views/write_abstract.tcl repeats the LEF editing of
-  flow/common/write_views.tcl.
 - The respin top's proof reads a copy of the routed netlist in which the
   twin register of bit 62 is renamed (tools/README.rst); the copy is checked
   to differ in that one name only.
@@ -125,23 +140,26 @@ routing checks, the spare-cell and scan-enable checks, the scan shift
 simulation, the equivalence proofs, flat timing, the layout figures, both
 change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
-proof reads. A CI run of a fresh clone with an empty HOME passed at commit ac1c14c
-(about 40 minutes, on a machine busy with a sign-off run) and again at
-commit 793ff83 (36 minutes).
+proof reads. A CI run of a fresh clone of commit 70ae44b with an empty HOME
+passed in 27 minutes, beside the release runs.
 
-`make signoff` builds both levels, signs off the lane and then the top,
-makes the respin of both levels from the routed base and signs it off, and
-runs the project's own measurements (scripts/README.rst): flat timing, the
-clock report, the IR sum, the layout figures, the routing, spare and scan
-checks, the scan shift simulation, the four-state reset check, the
-equivalence proofs of both revisions, the spare gate count and the XOR below
-Metal1 of both levels, and the hand-off views of both revisions. `make
-release` then applies the release bars to all four sign-off configurations.
+`make signoff` builds both levels, signs off the lane, writes the lane's
+timing views from its sign-off parasitics of each corner and signs off the
+top, makes the respin of both levels from the routed base and signs it off
+in the same way, and runs the project's own measurements
+(scripts/README.rst): flat timing, the clock report, the IR sum and the
+hand-off views of both revisions, the layout figures, the routing, spare and
+scan checks, the scan shift simulation, the four-state reset check, the
+equivalence proofs of both revisions, the spare gate count with its
+self-test and the XOR below Metal1 of both levels. `make release` then
+applies the release bars to all four sign-off configurations.
 
 `make views` builds the hand-off views of one revision (REVISION=base or
 respin) under build/views/: the merged GDS, the abstract LEF with antenna
 data, Liberty at the slow, typical and fast corners, the netlists, SPEF per
-corner and the SDC of each mode. `make check-views` reads them back. The pin
+corner and the SDC of each mode. Every SPEF is the sign-off command's
+extraction of its corner, and the lane enters the top's Liberty through its
+own views of the same corner (`make lane-timing-views`). `make check-views` reads them back. The pin
 order file doc/fitter_pin_order.csv is generated from the routed DEF (`make
 pin-order`), and doc/integration.rst gives the chip-level integration notes.
 
