@@ -67,8 +67,9 @@ paths are slower at every corner.
 ===========
 
 The top's slack was taken from ``signoff run CONFIG --only slack -j 4`` on the
-routed tops with the lane's views before and after, and is listed below in
-ns. The boundary columns give the worst path that ends at a lane's input pin,
+routed tops with the lane's views of release 1.0 (before) and of commit
+64ba13e (after), and is listed below in ns. Runs P and R of the clean
+``make signoff`` of release 1.1 gave the same figures after. The boundary columns give the worst path that ends at a lane's input pin,
 and the flat column the worst path into lane 0 of flat timing, which reads
 both levels' netlists and sign-off SPEFs and no lane view.
 
