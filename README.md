@@ -124,6 +124,14 @@ Limits of what was run:
 - The respin top's proof reads a copy of the routed netlist in which the
   twin register of bit 62 is renamed (tools/README.rst); the copy is checked
   to differ in that one name only.
+- The lane's respin uses no spare flop, so the spare gate count's
+  self-test moves the pins of a free spare flop there; only the top's cases
+  move the flop that the respin uses.
+- The reading of mutant 28 rests on the sign-off run's reports and logs
+  (runs/mutants.rst, section 11), since the command's own analysis is not
+  reviewed here.
+- The specification's 24 SRAMs assume four lanes; at the chosen two lanes
+  the block holds 12 (see above).
 
 ## Use
 
