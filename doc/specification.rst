@@ -702,9 +702,16 @@ release         every result one cycle late after random pauses, second beats
 stalls          random input gaps and result backpressure outside releases
 ==============  ==============================================================
 
-The workload run prints the figures lanes, pixel_cycles (mean cycles between
-results after the first) and latency_cycles (last input beat to first result
-beat, the same for every pixel). A solver unit testbench runs requests at the
+The workload run prints the figures lanes, pixel_cycles and latency_cycles
+(last input beat to first result beat, the same for every pixel).
+pixel_cycles is the sustained rate, taken over whole periods in steady
+state. Results come in groups of P = 2 x LANES, one from each phase, and the
+first group is a start-up group, since every phase is idle when its pixel
+arrives. With t[i] the cycle of the first beat of the i-th result and m the
+largest whole number of periods after result P + 1, pixel_cycles is
+(t[P + 1 + mP] - t[P + 1]) / (mP). The run also takes the figure with its
+window moved by one result and by one whole period, and fails if either
+reads differently. A solver unit testbench runs requests at the
 five-lane rate of one every 140 cycles and checks every answer and its
 deadline. SVA assertions in the RTL check the solver deadline and the SRAM
 wrappers' quiet cycles around a BIST mode change.

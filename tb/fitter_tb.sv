@@ -249,6 +249,7 @@ module fitter_tb;
   // ---------------------------------------------------------------
 
   string        case_name      = "";
+  string        case_root;
   logic [31:0]  info_words     [0:2];
   logic [43:0]  config_words   [0:MAX_CONFIG-1];
   logic [16:0]  response_words [0:255];
@@ -269,7 +270,7 @@ module fitter_tb;
     int    pixel;
     bit    dropping;
 
-    folder    = {"tests/cases/", name, "/"};
+    folder    = {case_root, "/", name, "/"};
     case_name = name;
 
     for (int i = 0; i < 3; i++)
@@ -651,9 +652,7 @@ module fitter_tb;
   logic         hold_last;
   int           results_done     = 0;
   int           late_seen        = 0;
-  longint       first_result_edge = -1;
-  longint       last_result_edge  = -1;
-  int           throughput_count = 0;
+  longint       result_edges[$];
   longint       latency_min      = NEVER;
   longint       latency_max      = 0;
   int           loads_on_free    = 0;
@@ -750,10 +749,7 @@ module fitter_tb;
     if (release_edge - last_release <= HOLD_LIMIT)
       close_releases++;
     last_release = release_edge;
-    if (first_result_edge < 0)
-      first_result_edge = cycle;
-    last_result_edge = cycle;
-    throughput_count++;
+    result_edges.push_back(cycle);
     model_results++;
     if (current_late)
       model_late++;
@@ -1386,8 +1382,30 @@ module fitter_tb;
   // Test: workload
   // ---------------------------------------------------------------
 
+  // Cycles a pixel over whole periods in steady state. Results come in
+  // groups of P = 2 x LANES, one from each phase, and the first group is a
+  // start-up group, whose fits start when their pixels arrive. With t[i] the
+  // first beat of the i-th result (from 1) and m the most whole periods
+  // after result P + 1 + offset, the figure is
+  // (t[P+1+offset+mP] - t[P+1+offset]) / (mP). The figure is taken at
+  // offset 0; -1 means too few results for one whole period.
+  function automatic real window_cycles(input int offset, output int periods);
+    int period;
+    int start;
+    period  = 2 * lanes;
+    start   = period + offset;
+    periods = (period > 0) ? (result_edges.size() - 1 - start) / period : 0;
+    if (periods < 1)
+      return -1.0;
+    return real'(result_edges[start + periods * period] - result_edges[start]) / real'(periods * period);
+  endfunction
+
   task automatic test_workload();
     real pixel_cycles;
+    real moved_cycles;
+    int  periods;
+    int  moved_periods;
+    int  move;
 
     start_case(1'b0, 1'b0);
     run_pixels(0, pixel_count, 1'b1);
@@ -1398,11 +1416,28 @@ module fitter_tb;
       fail($sformatf("%0d results for %0d pixels", model_results, pixel_count));
     if (late_seen != 0)
       fail($sformatf("%0d results late with res_tready high", late_seen));
-    if (throughput_count < 2 || latency_min != latency_max) begin
+    if (result_edges.size() < 2 || latency_min != latency_max) begin
       fail($sformatf("latency not constant: %0d to %0d cycles", latency_min, latency_max));
       return;
     end
-    pixel_cycles = real'(last_result_edge - first_result_edge) / real'(throughput_count - 1);
+    pixel_cycles = window_cycles(0, periods);
+    if (periods < 1) begin
+      fail($sformatf("%0d results give no whole period of %0d after the first group", result_edges.size(), 2 * lanes));
+      return;
+    end
+    $display("throughput: %0d results, %0d whole periods of %0d from result %0d: %0.2f cycles a pixel",
+             result_edges.size(), periods, 2 * lanes, 2 * lanes + 1, pixel_cycles);
+    // The window moved by one result and by one whole period must read the
+    // same, or the figure depends on where its window starts
+    for (int move_index = 0; move_index < 2; move_index++) begin
+      move         = (move_index == 0) ? 1 : 2 * lanes;
+      moved_cycles = window_cycles(move, moved_periods);
+      $display("throughput: window moved by %0d results, %0d whole periods: %0.2f cycles a pixel",
+               move, moved_periods, moved_cycles);
+      if (moved_periods < 1 || moved_cycles != pixel_cycles)
+        fail($sformatf("throughput window moved by %0d results reads %0.2f cycles a pixel against %0.2f",
+                       move, moved_cycles, pixel_cycles));
+    end
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE pixel_cycles %0.2f", pixel_cycles);
     $display("FIGURE latency_cycles %0d", latency_min);
@@ -2274,6 +2309,8 @@ module fitter_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     if ($value$plusargs("seed=%d", seed)) begin
       source_random = xorshift(32'(seed) ^ 32'h1234_5677);
       sink_random   = xorshift(32'(seed) ^ 32'h8765_4323);
