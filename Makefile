@@ -7,6 +7,7 @@ include eco/eco.mk
 include flow/respin.mk
 include flow/parasitics.mk
 include scripts/scripts.mk
+include derivative/derivative.mk
 include flow/views.mk
 
 PYTHON  ?= python3
@@ -26,6 +27,8 @@ test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-
 lock:
 	$(SIGNOFF) validate signoff/fitter.toml
 	$(SIGNOFF) validate signoff/fitter_lane.toml
+	$(SIGNOFF) validate signoff/fitter3.toml
+	$(SIGNOFF) validate signoff/fitter3_lane.toml
 
 # ===============================================================
 # Reference model and cases

@@ -55,6 +55,8 @@ def main():
     parser.add_argument('--lane', required=True)
     parser.add_argument('--top', required=True)
     parser.add_argument('--lanes', type=int, required=True)
+    parser.add_argument('--top-name', default='fitter', help="the top's module name")
+    parser.add_argument('--lane-name', default='fitter_lane', help="the lane's module name")
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
@@ -62,12 +64,12 @@ def main():
     top = Netlist(args.top, library)
 
     # Lane level
-    lane_units = by_unit(lane, 'fitter_lane', LANE_UNITS, LANE_REST)
-    lane_total = lane.totals('fitter_lane')
-    print_table('fitter_lane', list(lane_units.items()) + [('total', lane_total)])
+    lane_units = by_unit(lane, args.lane_name, LANE_UNITS, LANE_REST)
+    lane_total = lane.totals(args.lane_name)
+    print_table(args.lane_name, list(lane_units.items()) + [('total', lane_total)])
 
     # Top level, the lanes apart
-    top_units = by_unit(top, 'fitter', TOP_UNITS, TOP_REST, skip=('fitter_lane',))
+    top_units = by_unit(top, args.top_name, TOP_UNITS, TOP_REST, skip=(args.lane_name,))
     top_own = Totals()
     for totals in top_units.values():
         top_own.add(totals)
@@ -76,16 +78,16 @@ def main():
     everything = Totals()
     everything.add(top_own)
     everything.add(lanes)
-    print_table(f'fitter (LANES = {args.lanes})',
+    print_table(f'{args.top_name} (LANES = {args.lanes})',
                 list(top_units.items()) + [('top own', top_own), (f'{args.lanes} lanes', lanes),
                                            ('total', everything)])
 
-    unknown = (lane.unknown | top.unknown) - {'fitter_lane'}
+    unknown = (lane.unknown | top.unknown) - {args.lane_name}
     if unknown:
         print('cells missing from the libraries: ' + ' '.join(sorted(unknown)), file=sys.stderr)
         return 1
-    if not any(master == 'fitter_lane' for master, _ in top.modules.get('fitter', [])):
-        print('the top holds no fitter_lane instance', file=sys.stderr)
+    if not any(master == args.lane_name for master, _ in top.modules.get(args.top_name, [])):
+        print(f'the top holds no {args.lane_name} instance', file=sys.stderr)
         return 1
     return 0
 
