@@ -53,13 +53,15 @@ def derive_design(source, output, copy, folders, top, lane, lane_old, config, ca
 
 def main():
     parser = argparse.ArgumentParser(description="Derive the three-lane part's sources in a patched copy.")
-    parser.add_argument("--copy", required=True, help="folder of the copy, from the project root")
+    parser.add_argument("--copy", required=True, help="folder in which the copy is made")
+    parser.add_argument("--into", required=True, help="folder that the copy replaces, which its paths name")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--top", required=True, help="module name of the derivative's top")
     parser.add_argument("--lane", required=True, help="module name of the derivative's lane")
     parser.add_argument("--folders", nargs="+", required=True, help="folders that the copy replaces")
     args = parser.parse_args()
     copy = args.copy.rstrip("/")
+    final = args.into.rstrip("/")
     folders = set(args.folders)
 
     # Lane count and module names
@@ -72,11 +74,11 @@ def main():
     edit(copy, "tb/scan/scan_tb.sv", r"^(\s*)fitter_lane dut \(", rf"\g<1>{args.lane} dut (", 1)
 
     # Design files of both levels
-    cases = copy + "/tests/cases"
-    derive_design("design.json", os.path.join(copy, "design.json"), copy, folders,
+    cases = final + "/tests/cases"
+    derive_design("design.json", os.path.join(copy, "design.json"), final, folders,
                   args.top, args.lane, "fitter_lane", f"flow/{args.top}/config.mk", cases)
     os.makedirs(os.path.join(copy, "designs"), exist_ok=True)
-    derive_design("designs/fitter_lane.json", os.path.join(copy, "designs", f"{args.lane}.json"), copy, folders,
+    derive_design("designs/fitter_lane.json", os.path.join(copy, "designs", f"{args.lane}.json"), final, folders,
                   args.lane, args.lane, "fitter_lane", f"flow/{args.lane}/config.mk", cases)
     os.remove(os.path.join(copy, "designs", "fitter_lane.json"))
     return 0

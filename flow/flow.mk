@@ -4,10 +4,52 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
 FLOW_THREADS ?= 4
-LANES        ?= 2
 PYTHON       ?= python3
+
+# ===============================================================
+# Parts
+# ===============================================================
+# The two-lane fitter and its three-lane derivative fitter3 share the
+# flow. PART names the top, and the lane is the top's name with _lane.
+# The derivative's sources are a generated copy (make fitter3-src), and
+# its results stay under a build folder of its own.
+PART ?= fitter
+
+PART_LANES_fitter    := 2
+PART_LANES_fitter3   := 3
+PART_SOURCES_fitter  := $(PROJECT_ROOT)
+PART_SOURCES_fitter3 := $(PROJECT_ROOT)/build/fitter3/src
+PART_BUILD_fitter    := $(PROJECT_ROOT)/build
+PART_BUILD_fitter3   := $(PROJECT_ROOT)/build/fitter3
+
+ifeq ($(PART_LANES_$(PART)),)
+$(error PART $(PART) is neither fitter nor fitter3)
+endif
+
+TOP_NAME     := $(PART)
+LANE_NAME    := $(PART)_lane
+LANES        := $(PART_LANES_$(PART))
+PART_SOURCES := $(PART_SOURCES_$(PART))
+PART_BUILD   := $(PART_BUILD_$(PART))
+FLOW_BUILD   ?= $(PART_BUILD)/flow
+
+# Both parts take the same constraints
+LANE_FLOW_SDC := constraints/fitter_lane_flow.sdc
+TOP_FLOW_SDC  := constraints/fitter_flow.sdc
+flow_sdc       = $(if $(filter $(LANE_NAME),$(1)),$(LANE_FLOW_SDC),$(TOP_FLOW_SDC))
+signoff_sdc    = $(if $(filter $(LANE_NAME),$(1)),constraints/fitter_lane.sdc,constraints/fitter.sdc)
+
+# The two-lane top optimizes against the lane's views at the flow's
+# nominal RC, as released. The derivative's top reads the lane's timing
+# views from its own sign-off parasitics of each corner from the first
+# placement, so its flow needs the lane's sign-off extraction first.
+TOP_LANE_LIBS_fitter3 = $(foreach corner,slow typ fast,$(PART_BUILD)/views/base/lane/$(LANE_NAME)_$(corner).lib)
+TOP_LANE_LIBS        := $(TOP_LANE_LIBS_$(PART))
+
+# A derivative's level reads its own settings and the two-lane level's
+# scripts
+level_dirs = flow/$(1) $(if $(filter fitter3,$(PART)),flow/$(subst fitter3,fitter,$(1)))
 
 # ===============================================================
 # Content checksums
@@ -59,28 +101,28 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
 # ===============================================================
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
-TOP_RTL  ?= $(call design_files,$(PROJECT_ROOT)/design.json)
-LANE_RTL ?= $(call design_files,$(PROJECT_ROOT)/designs/fitter_lane.json)
+TOP_RTL  ?= $(call design_files,$(PART_SOURCES)/design.json)
+LANE_RTL ?= $(call design_files,$(PART_SOURCES)/designs/$(LANE_NAME).json)
 
 # ===============================================================
 # Synthesis
 # ===============================================================
-LANE_SYNTH := $(FLOW_BUILD)/fitter_lane/synth/fitter_lane.v
-TOP_SYNTH  := $(FLOW_BUILD)/fitter/synth/fitter.v
+LANE_SYNTH := $(FLOW_BUILD)/$(LANE_NAME)/synth/$(LANE_NAME).v
+TOP_SYNTH  := $(FLOW_BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v
 
 synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
             SYNTH_PARAMETERS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(FLOW_THREADS) \
             TECH_LEF=$(TECH_LEF) SYNTH_STDCELL_LIB=$(STDCELL_SLOW) SYNTH_MACRO_LIBS="$(SRAM_SLOW)" \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
-$(LANE_SYNTH): $(LANE_RTL) constraints/fitter_lane_flow.sdc tools/synth.tcl
+$(LANE_SYNTH): $(LANE_RTL) $(LANE_FLOW_SDC) tools/synth.tcl
 	mkdir -p $(@D)
-	$(call synth_env,fitter_lane,$@,constraints/fitter_lane_flow.sdc,$(LANE_RTL),,) \
+	$(call synth_env,$(LANE_NAME),$@,$(LANE_FLOW_SDC),$(LANE_RTL),,) \
 	    $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 
-$(TOP_SYNTH): $(TOP_RTL) constraints/fitter_flow.sdc tools/synth.tcl
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_FLOW_SDC) tools/synth.tcl
 	mkdir -p $(@D)
-	$(call synth_env,fitter,$@,constraints/fitter_flow.sdc,$(TOP_RTL),LANES=$(LANES),fitter_lane) \
+	$(call synth_env,$(TOP_NAME),$@,$(TOP_FLOW_SDC),$(TOP_RTL),LANES=$(LANES),$(LANE_NAME)) \
 	    $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 
 .PHONY: synth-lane synth-top units
@@ -89,7 +131,7 @@ synth-top: $(TOP_SYNTH)
 
 # Cells, flip-flops and area by unit and by level
 units: $(LANE_SYNTH) $(TOP_SYNTH)
-	$(PYTHON) flow/report_units.py --lanes $(LANES) --lib $(STDCELL_SLOW) $(SRAM_SLOW) \
+	$(PYTHON) flow/report_units.py --lanes $(LANES) --top-name $(TOP_NAME) --lane-name $(LANE_NAME) --lib $(STDCELL_SLOW) $(SRAM_SLOW) \
 	    --lane $(LANE_SYNTH) --top $(TOP_SYNTH) | tee $(FLOW_BUILD)/units.txt
 
 # ===============================================================
@@ -101,7 +143,7 @@ units: $(LANE_SYNTH) $(TOP_SYNTH)
 OUTLINE := $(FLOW_BUILD)/outline.mk
 
 $(OUTLINE): $(LANE_SYNTH) $(TOP_SYNTH) flow/outline.py flow/netlist.py
-	$(PYTHON) flow/outline.py --lanes $(LANES) --lib $(STDCELL_SLOW) $(SRAM_SLOW) \
+	$(PYTHON) flow/outline.py --lanes $(LANES) --top-name $(TOP_NAME) --lane-name $(LANE_NAME) --lib $(STDCELL_SLOW) $(SRAM_SLOW) \
 	    --lane $(LANE_SYNTH) --top $(TOP_SYNTH) --output $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -117,17 +159,18 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
                WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_BUILD=$(FLOW_BUILD) PROJECT_ROOT=$(PROJECT_ROOT) \
                NUM_CORES=$(FLOW_THREADS) LANES=$(LANES) $(if $(LANE_DIODES),LANE_DIODES=$(LANE_DIODES)) \
+               $(if $(TOP_LANE_LIBS),TOP_LANE_LIBS="$(TOP_LANE_LIBS)") \
                -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 
-LANE_RESULTS  := $(call ORFS_RESULTS,fitter_lane)
-TOP_RESULTS   := $(call ORFS_RESULTS,fitter)
-LANE_VIEW_DIR := $(FLOW_BUILD)/fitter_lane/views
-LANE_VIEWS    := $(LANE_VIEW_DIR)/fitter_lane.lef
+LANE_RESULTS  := $(call ORFS_RESULTS,$(LANE_NAME))
+TOP_RESULTS   := $(call ORFS_RESULTS,$(TOP_NAME))
+LANE_VIEW_DIR := $(FLOW_BUILD)/$(LANE_NAME)/views
+LANE_VIEWS    := $(LANE_VIEW_DIR)/$(LANE_NAME).lef
 
 # Scripts that only read a layout start nothing again
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
                   flow/common/write_abstract.tcl flow/common/pin_antennas.tcl flow/common/picture.tcl
-layout_inputs   = $(OUTLINE) constraints/$(1)_flow.sdc $(wildcard flow/$(1)/*) \
+layout_inputs   = $(OUTLINE) $(call flow_sdc,$(1)) $(foreach dir,$(call level_dirs,$(1)),$(wildcard $(dir)/*)) \
                   $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/common/*.tcl))
 
 # Netlist and SDC handed to the stock flow. A new netlist, outline, SDC or
@@ -137,28 +180,28 @@ $(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(2) $(call layout_inputs,$(1))
 	mkdir -p $$(@D)
 	rm -f $$(@D)/[1-6]_*
 	cp $$< $$@
-	cp constraints/$(1)_flow.sdc $$(@D)/1_2_yosys.sdc
+	cp $(call flow_sdc,$(1)) $$(@D)/1_2_yosys.sdc
 endef
-$(eval $(call orfs_inputs,fitter_lane,$(LANE_SYNTH)))
-$(eval $(call orfs_inputs,fitter,$(TOP_SYNTH) $(LANE_VIEWS)))
+$(eval $(call orfs_inputs,$(LANE_NAME),$(LANE_SYNTH)))
+$(eval $(call orfs_inputs,$(TOP_NAME),$(TOP_SYNTH) $(LANE_VIEWS) $(TOP_LANE_LIBS)))
 
 # Stages of each level by the stock flow's names: make lane-place,
 # top-cts, lane-finish and so on. A stage's database is kept, and
 # lane-do-cts or the like runs one stage again from the one before.
 lane-%: $(LANE_RESULTS)/1_2_yosys.v
-	$(call ORFS_MAKE,fitter_lane) $*
+	$(call ORFS_MAKE,$(LANE_NAME)) $*
 
-top-%: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
-	$(call ORFS_MAKE,fitter) $*
+top-%: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS) $(TOP_LANE_LIBS)
+	$(call ORFS_MAKE,$(TOP_NAME)) $*
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/1_2_yosys.v
-	$(call ORFS_MAKE,fitter_lane) finish
+	$(call ORFS_MAKE,$(LANE_NAME)) finish
 
 $(LANE_RESULTS)/%.odb: $(LANE_RESULTS)/1_2_yosys.v
-	$(call ORFS_MAKE,fitter_lane) $@
+	$(call ORFS_MAKE,$(LANE_NAME)) $@
 
-$(TOP_RESULTS)/%.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
-	$(call ORFS_MAKE,fitter) $@
+$(TOP_RESULTS)/%.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS) $(TOP_LANE_LIBS)
+	$(call ORFS_MAKE,$(TOP_NAME)) $@
 
 # ===============================================================
 # Lane views for the top's flow
@@ -175,17 +218,17 @@ LANE_VIEW_STAGE ?= 6_final
 define lane_flow_views
 	mkdir -p $(2)
 	$(foreach corner,fast typ slow,\
-	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=fitter_lane VIEW_DIR=$(2) \
-	    VIEW_ODB=$(1) VIEW_SDC=constraints/fitter_lane_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=$(LANE_NAME) VIEW_DIR=$(2) \
+	    VIEW_ODB=$(1) VIEW_SDC=$(LANE_FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/common/write_views.tcl > $(2)/views_$(corner).log 2>&1 || (tail $(2)/views_$(corner).log; false);)
-	ANTENNA_LEVEL=fitter_lane ANTENNA_ODB=$(1) ANTENNA_LEF=$(2)/fitter_lane.lef \
+	ANTENNA_LEVEL=$(LANE_NAME) ANTENNA_ODB=$(1) ANTENNA_LEF=$(2)/$(LANE_NAME).lef \
 	    $(PNR_RUN) flow/common/pin_antennas.tcl > $(2)/pin_antennas.log 2>&1 \
-	    || (tail $(2)/pin_antennas.log; rm -f $(2)/fitter_lane.lef; false)
+	    || (tail $(2)/pin_antennas.log; rm -f $(2)/$(LANE_NAME).lef; false)
 endef
 
 LANE_VIEW_SCRIPTS := flow/common/write_views.tcl flow/common/write_abstract.tcl flow/common/pin_antennas.tcl
 
-$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(call sums,constraints/fitter_lane_flow.sdc $(LANE_VIEW_SCRIPTS))
+$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(call sums,$(LANE_FLOW_SDC) $(LANE_VIEW_SCRIPTS))
 	$(call lane_flow_views,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb,$(@D))
 
 .PHONY: lane-views
@@ -197,12 +240,12 @@ lane-views: $(LANE_VIEWS)
 # Setup and hold of a stage at both corners in functional mode, as
 # make timing-fitter_lane STAGE=4_cts
 STAGE ?= 3_place
-lane_lib = $(if $(filter fitter,$(1)),$(LANE_VIEW_DIR)/fitter_lane_$(2)_nominal_rc.lib)
+lane_lib = $(if $(filter $(TOP_NAME),$(1)),$(or $(filter %_$(2).lib,$(TOP_LANE_LIBS)),$(LANE_VIEW_DIR)/$(LANE_NAME)_$(2)_nominal_rc.lib))
 
 timing-%:
 	SLOW_LIBS="$(call corner_libs,slow) $(call lane_lib,$*,slow)" \
 	FAST_LIBS="$(call corner_libs,fast) $(call lane_lib,$*,fast)" \
-	    STAGE_ODB=$(call ORFS_RESULTS,$*)/$(STAGE).odb STAGE_SDC=constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    STAGE_ODB=$(call ORFS_RESULTS,$*)/$(STAGE).odb STAGE_SDC=$(call signoff_sdc,$*) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/common/report_timing.tcl > $(call ORFS_RESULTS,$*)/$(STAGE).timing 2>&1 \
 	    || (tail $(call ORFS_RESULTS,$*)/$(STAGE).timing; false)
 	grep -E '^(slow|fast) |^tns|^Design area' $(call ORFS_RESULTS,$*)/$(STAGE).timing
@@ -222,14 +265,14 @@ picture_run    = mkdir -p $(PICTURES) && PICTURE_DEF=$(1) PICTURE_PNG=$(PICTURES
                  openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$(2).log 2>&1 \
                  || (tail $(PICTURES)/$(2).log; false)
 
-$(PICTURES)/fitter_lane.png: $(LANE_RESULTS)/6_final.odb flow/common/picture.tcl
-	$(call picture_run,$(LANE_RESULTS)/6_final.def,fitter_lane,)
+$(PICTURES)/$(LANE_NAME).png: $(LANE_RESULTS)/6_final.odb flow/common/picture.tcl
+	$(call picture_run,$(LANE_RESULTS)/6_final.def,$(LANE_NAME),)
 
-$(PICTURES)/fitter.png: $(TOP_RESULTS)/$(TOP_PICTURE).odb flow/common/picture.tcl
-	$(call picture_run,$(TOP_RESULTS)/$(TOP_PICTURE).def,fitter,$(LANE_VIEWS))
+$(PICTURES)/$(TOP_NAME).png: $(TOP_RESULTS)/$(TOP_PICTURE).odb flow/common/picture.tcl
+	$(call picture_run,$(TOP_RESULTS)/$(TOP_PICTURE).def,$(TOP_NAME),$(LANE_VIEWS))
 
 .PHONY: pictures
-pictures: $(PICTURES)/fitter_lane.png $(PICTURES)/fitter.png
+pictures: $(PICTURES)/$(LANE_NAME).png $(PICTURES)/$(TOP_NAME).png
 
 # ===============================================================
 # Checks
@@ -241,28 +284,28 @@ PLACED := 3_place
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane: $(LANE_RESULTS)/$(PLACED).def
-	$(PYTHON) scripts/check_floorplan.py --level fitter_lane --flow $(FLOW_BUILD) --def $<
+	$(PYTHON) scripts/check_floorplan.py --level $(LANE_NAME) --flow $(FLOW_BUILD) --def $<
 
 check-floorplan-top: $(TOP_RESULTS)/$(PLACED).def
-	$(PYTHON) scripts/check_floorplan.py --level fitter --flow $(FLOW_BUILD) --def $<
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP_NAME) --flow $(FLOW_BUILD) --def $<
 
 # Router violations and the flow's final slack of each routed level
 .PHONY: check-route
 check-route: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
-	$(PYTHON) scripts/check_route.py --level fitter_lane --logs $(FLOW_BUILD)/fitter_lane/logs/ihp-sg13g2/fitter_lane/base
-	$(PYTHON) scripts/check_route.py --level fitter --logs $(FLOW_BUILD)/fitter/logs/ihp-sg13g2/fitter/base
+	$(PYTHON) scripts/check_route.py --level $(LANE_NAME) --logs $(FLOW_BUILD)/$(LANE_NAME)/logs/ihp-sg13g2/$(LANE_NAME)/base
+	$(PYTHON) scripts/check_route.py --level $(TOP_NAME) --logs $(FLOW_BUILD)/$(TOP_NAME)/logs/ihp-sg13g2/$(TOP_NAME)/base
 
 # Early sign-off on each level's placed layout
 early: early-lane early-top
 
 early-lane: $(LANE_RESULTS)/$(PLACED).def
-	signoff run signoff/fitter_lane.toml --early $<
+	signoff run signoff/$(LANE_NAME).toml --early $< --out build/signoff/$(LANE_NAME).early
 
 # The top's early run reads the lane's timing views, so that paths into
 # and out of the lanes are judged too
 early-top: $(TOP_RESULTS)/$(PLACED).def
-	$(MAKE) lane-timing-views REVISION=base
-	signoff run signoff/fitter.toml --early $<
+	$(MAKE) lane-timing-views REVISION=base PART=$(PART)
+	signoff run signoff/$(TOP_NAME).toml --early $< --out build/signoff/$(TOP_NAME).early
 
 # ===============================================================
 # Whole levels
@@ -272,7 +315,7 @@ TOP_LAST_STAGE ?= finish
 
 .PHONY: flow-lane flow-top
 flow-lane: $(LANE_VIEWS)
-	$(call ORFS_MAKE,fitter_lane) finish
+	$(call ORFS_MAKE,$(LANE_NAME)) finish
 
-flow-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)
-	$(call ORFS_MAKE,fitter) $(TOP_LAST_STAGE)
+flow-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS) $(TOP_LANE_LIBS)
+	$(call ORFS_MAKE,$(TOP_NAME)) $(TOP_LAST_STAGE)

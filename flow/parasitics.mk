@@ -5,8 +5,8 @@ SIGNOFF            ?= signoff
 SIGNOFF_BUILD      ?= $(PROJECT_ROOT)/build/signoff
 PARASITICS_THREADS ?= 4
 PARASITIC_CORNERS  := slow typ fast
-PARASITIC_LEVELS   := fitter_lane fitter
-PARASITIC_REVISIONS := base respin
+PARASITIC_LEVELS   := $(LANE_NAME) $(TOP_NAME)
+PARASITIC_REVISIONS := base $(if $(filter fitter,$(PART)),respin)
 
 # A level's routed file of one revision, and the sign-off configuration
 # that judges it
@@ -20,8 +20,7 @@ parasitics_spef    = $(call parasitics_dir,$(1),$(2))/parasitics/$(CELL_CORNER_$
 parasitics_netlist = $(call parasitics_dir,$(1),$(2))/layout/final.v
 
 # The lane's abstract, which the top's extraction reads for the macros
-parasitic_macros_fitter_lane :=
-parasitic_macros_fitter       = $(if $(filter base,$(1)),$(LANE_VIEWS),$(RESPIN_VIEWS))
+parasitic_macros = $(if $(filter $(TOP_NAME),$(1)),$(if $(filter base,$(2)),$(LANE_VIEWS),$(RESPIN_VIEWS)))
 
 # ===============================================================
 # Extraction
@@ -34,7 +33,7 @@ parasitic_macros_fitter       = $(if $(filter base,$(1)),$(LANE_VIEWS),$(RESPIN_
 # the target by name.
 define parasitics_rule
 $(call parasitics_record,$(1),$(2)): $(call sums,signoff/$(call signoff_config,$(1),$(2)).toml \
-                                         $(call revision_file,$(1),$(2),6_final.def) $(call parasitic_macros_$(1),$(2)))
+                                         $(call revision_file,$(1),$(2),6_final.def) $(call parasitic_macros,$(1),$(2)))
 	$(SIGNOFF) run signoff/$(call signoff_config,$(1),$(2)).toml --only parasitics -j $(PARASITICS_THREADS) \
 	    --out $(call parasitics_dir,$(1),$(2))
 	$(foreach corner,$(PARASITIC_CORNERS),\

@@ -12,6 +12,10 @@ COMMON_DIR := $(PROJECT_ROOT)/flow/common
 LANE_VIEWS := $(FLOW_BUILD)/fitter_lane/views
 LANE_GDS   := $(FLOW_BUILD)/fitter_lane/results/ihp-sg13g2/fitter_lane/base/6_final.gds
 
+# The floorplan, grid, strap, antenna, region and reset trunk scripts
+# find the lanes by this master name
+export LANE_MASTER = fitter_lane
+
 # ===============================================================
 # Inputs
 # ===============================================================

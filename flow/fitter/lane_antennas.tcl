@@ -21,10 +21,13 @@ proc add_lane_diode {block diode net x y name} {
 
 global_route -start_incremental
 
+set lane_master $::env(LANE_MASTER)
+set lanes_found 0
 foreach lane [$block getInsts] {
-    if {[[$lane getMaster] getName] ne "fitter_lane"} {
+    if {[[$lane getMaster] getName] ne $lane_master} {
         continue
     }
+    incr lanes_found
     set box [$lane getBBox]
     foreach iterm [$lane getITerms] {
         set net [$iterm getNet]
@@ -59,6 +62,9 @@ foreach lane [$block getInsts] {
                 "lane_diode_[incr count]"
         }
     }
+}
+if {!$lanes_found} {
+    error "lane_antennas: no instance of the lane master $lane_master"
 }
 if {!$count} {
     error "lane_antennas: no lane pin found"

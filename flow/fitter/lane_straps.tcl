@@ -15,12 +15,15 @@ set top_metal [$tech findLayer TopMetal1]
 # Lane pins
 # ===============================================================
 # Full-height TopMetal1 pin shapes of every lane, in die coordinates
+set lane_master $::env(LANE_MASTER)
+set lanes_found 0
 set straps {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] ne "fitter_lane"} {
+    if {[$master getName] ne $lane_master} {
         continue
     }
+    incr lanes_found
     if {[$inst getOrient] ne "R0"} {
         error "lane_straps: [$inst getName] is not placed R0"
     }
@@ -45,6 +48,9 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+if {!$lanes_found} {
+    error "lane_straps: no instance of the lane master $lane_master"
 }
 if {![dict size $straps]} {
     error "lane_straps: no lane has TopMetal1 supply straps"

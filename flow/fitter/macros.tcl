@@ -12,9 +12,10 @@ set west      $::env(TOP_WEST_COLUMN)
 set channel   $::env(TOP_CHANNEL)
 set between   $::env(TOP_LANE_CHANNEL)
 
+set lane_master $::env(LANE_MASTER)
 set lanes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+    if {[[$inst getMaster] getName] eq $lane_master} {
         if {![regexp {(\d+)} [$inst getName] -> index]} {
             error "macros: no lane number in [$inst getName]"
         }
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $lanes]} {
-    error "macros: no fitter_lane instance"
+    error "macros: no instance of the lane master $lane_master"
 }
 
 set lane_x [expr {$core_left + $west + $channel}]

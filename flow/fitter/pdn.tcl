@@ -22,15 +22,16 @@ set strap_pitch 75.60
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set lane_master $::env(LANE_MASTER)
 set lane  {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+    if {[[$inst getMaster] getName] eq $lane_master} {
         set lane $inst
         break
     }
 }
 if {$lane eq ""} {
-    error "pdn: no fitter_lane instance"
+    error "pdn: no instance of the lane master $lane_master"
 }
 set master [$lane getMaster]
 set ground_straps {}
@@ -47,7 +48,7 @@ foreach mterm [$master getMTerms] {
     }
 }
 if {![llength $ground_straps]} {
-    error "pdn: fitter_lane has no TopMetal1 ground strap"
+    error "pdn: $lane_master has no TopMetal1 ground strap"
 }
 set first_strap [lindex [lsort -integer $ground_straps] 0]
 set strap_left [expr {([lindex [$lane getLocation] 0] + $first_strap) / double($dbu)}]

@@ -64,11 +64,15 @@ make_region $block control INCLUSIVE $corner_box $corner_cells
 
 # Channels between the lanes, open to buffers only. The clock and the nets
 # between the ingest and the east column cross the die there.
+set lane_master $::env(LANE_MASTER)
 set lanes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+    if {[[$inst getMaster] getName] eq $lane_master} {
         lappend lanes [$inst getBBox]
     }
+}
+if {![llength $lanes]} {
+    error "regions: no instance of the lane master $lane_master"
 }
 set lanes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lanes]
 for {set index 1} {$index < [llength $lanes]} {incr index} {

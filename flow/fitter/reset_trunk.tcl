@@ -12,14 +12,15 @@ set port   [$block findBTerm rst_n]
 set root   [$port getNet]
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 
+set lane_master $::env(LANE_MASTER)
 set lane_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fitter_lane"} {
+    if {[[$inst getMaster] getName] eq $lane_master} {
         lappend lane_pins [$inst findITerm rst_n]
     }
 }
 if {[llength $lane_pins] == 0} {
-    error "reset_trunk: no lane rst_n pin found"
+    error "reset_trunk: no rst_n pin on an instance of the lane master $lane_master"
 }
 
 set trunk  [odb::dbNet_create $block lane_reset_trunk]

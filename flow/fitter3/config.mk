@@ -1,0 +1,35 @@
+# ---------------------------------------------------------------
+# config.mk : three-lane derivative's top layout settings
+# ---------------------------------------------------------------
+# The two-lane top's settings and scripts, with three fitter3_lane
+# macros stacked north to south
+include $(PROJECT_ROOT)/flow/fitter/config.mk
+
+export DESIGN_NAME     = fitter3
+export DESIGN_NICKNAME = fitter3
+export LANE_MASTER     = fitter3_lane
+
+LANE_VIEWS := $(FLOW_BUILD)/fitter3_lane/views
+LANE_GDS   := $(FLOW_BUILD)/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_final.gds
+
+# ===============================================================
+# Inputs
+# ===============================================================
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter3/synth/fitter3.v
+
+# No released layout constrains this top, so it optimizes from its first
+# placement against the lane's timing views of each corner, written from
+# the lane's own sign-off parasitics of that corner (make
+# lane-timing-views PART=fitter3). The flow stops when one is missing.
+LANE_TIMING_slow := $(filter %_slow.lib,$(TOP_LANE_LIBS))
+LANE_TIMING_fast := $(filter %_fast.lib,$(TOP_LANE_LIBS))
+LANE_TIMING_typ  := $(filter %_typ.lib,$(TOP_LANE_LIBS))
+$(foreach corner,slow fast typ,\
+    $(if $(wildcard $(LANE_TIMING_$(corner))),,\
+        $(error the lane's $(corner) timing view '$(LANE_TIMING_$(corner))' is missing: run make lane-timing-views PART=fitter3)))
+
+export ADDITIONAL_LEFS      = $(LANE_VIEWS)/fitter3_lane.lef
+export ADDITIONAL_GDS       = $(LANE_GDS)
+export ADDITIONAL_SLOW_LIBS = $(LANE_TIMING_slow)
+export ADDITIONAL_FAST_LIBS = $(LANE_TIMING_fast)
+export ADDITIONAL_TYP_LIBS  = $(LANE_TIMING_typ)

@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------
+# config.mk : three-lane derivative's lane layout settings
+# ---------------------------------------------------------------
+# The two-lane lane's settings and scripts at the derivative's own
+# outline. Unit order, pin edges and SRAM rows stay as in that lane.
+include $(PROJECT_ROOT)/flow/fitter_lane/config.mk
+
+export DESIGN_NAME     = fitter3_lane
+export DESIGN_NICKNAME = fitter3_lane
+
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter3_lane/synth/fitter3_lane.v
