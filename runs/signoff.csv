@@ -2,14 +2,14 @@ name,figure,value
 fitter,bench_cycles,173770
 fitter,bench_lanes,2
 fitter,bench_latency_cycles,18500
-fitter,bench_pixel_cycles,3910.08
+fitter,bench_pixel_cycles,4200
 fitter,cell_area_um2,776685
 fitter,core_area_um2,4.42118e+06
 fitter,die_area_um2,4.61849e+06
 fitter,excepted_endpoints,0
 fitter,exceptions,4
 fitter,hold_slack_ns,0.103392
-fitter,lane_cycles_per_pixel,7820.16
+fitter,lane_cycles_per_pixel,8400
 fitter,period_ns,6.451
 fitter,power_mw,148.065
 fitter,setup_slack_ns,0.232248
@@ -19,7 +19,7 @@ fitter,wire_length_um,2.44165e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
-fitter_lane,bench_pixel_cycles,3910.08
+fitter_lane,bench_pixel_cycles,4200
 fitter_lane,cell_area_um2,684201
 fitter_lane,core_area_um2,1.49891e+06
 fitter_lane,die_area_um2,1.52032e+06
@@ -36,7 +36,7 @@ fitter_lane,wire_length_um,2.57104e+06
 fitter_lane_respin,bench_cycles,173770
 fitter_lane_respin,bench_lanes,2
 fitter_lane_respin,bench_latency_cycles,18500
-fitter_lane_respin,bench_pixel_cycles,3910.08
+fitter_lane_respin,bench_pixel_cycles,4200
 fitter_lane_respin,cell_area_um2,684201
 fitter_lane_respin,core_area_um2,1.49891e+06
 fitter_lane_respin,die_area_um2,1.52032e+06
@@ -53,14 +53,14 @@ fitter_lane_respin,wire_length_um,2.57123e+06
 fitter_respin,bench_cycles,173770
 fitter_respin,bench_lanes,2
 fitter_respin,bench_latency_cycles,18500
-fitter_respin,bench_pixel_cycles,3910.08
+fitter_respin,bench_pixel_cycles,4200
 fitter_respin,cell_area_um2,776685
 fitter_respin,core_area_um2,4.42118e+06
 fitter_respin,die_area_um2,4.61849e+06
 fitter_respin,excepted_endpoints,0
 fitter_respin,exceptions,4
 fitter_respin,hold_slack_ns,0.103476
-fitter_respin,lane_cycles_per_pixel,7820.16
+fitter_respin,lane_cycles_per_pixel,8400
 fitter_respin,period_ns,6.451
 fitter_respin,power_mw,148.143
 fitter_respin,setup_slack_ns,0.228034

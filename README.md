@@ -47,19 +47,29 @@ the same routed DEFs, release 1.1 changes the following:
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
+A three-lane derivative, fitter3 with its lane macro fitter3_lane, is being
+added beside the two-lane part (one pixel per 2,800 cycles, 18 SRAMs, its own
+outline under 7 mm2). Its sources are generated from the frozen sources with
+change 2's patch at LANES = 3 (`make fitter3-src`), and its bench passes all
+12 runs, reading 2,800 cycles a pixel. Its trial synthesis and outlines are
+recorded in runs/fitter3.rst: the die at 62% is 3,727.20 x 1,863.54 um
+(6.946 mm2). Its layout and sign-off are in progress and not part of any
+release yet; the two-lane part is unchanged by it.
+
 ## Targets
 
 The table below compares the specification's targets with the figures
-measured. Each figure comes from the clean `make signoff` of release 1.1,
-commit 70ae44b (runs/signoff_full.rst, runs O to R), unless its row says
-otherwise; where the two revisions differ, both are given.
+measured for the two-lane part. Each figure comes from the clean `make
+signoff` of release 1.1, commit 70ae44b (runs/signoff_full.rst, runs O to
+R), unless its row says otherwise; where the two revisions differ, both are
+given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.232 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin) | runs/signoff_full.rst |
 | Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (both revisions) | runs/signoff_full.rst |
 | Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
-| Throughput | one pixel per 8,400/LANES cycles | 3,910 cycles per pixel at two lanes (7,820 per lane) | bench, workload run |
+| Throughput | one pixel per 8,400/LANES cycles | 4,200 cycles per pixel at two lanes (8,400 per lane), over whole periods in steady state | all four configurations signed off again with `--record` at commit 8f316d5 (runs/throughput.rst) |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | SRAMs | 24 at four lanes | 12 at two lanes (six per lane) | design |
 | Die | 2:1, under 7 mm2; outline at 62% start | 3,039.36 x 1,519.56 um (4.618 mm2, limit 4.62 mm2), lane 2,105.76 x 721.98 um (1.520 mm2, limit 1.521 mm2) | runs/rtl_freeze.rst |
