@@ -9,3 +9,15 @@ repair_routed_timing -rounds 3 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -setup_margin $setup_margin \
     -hold_margin 0.02
+
+# Sign-off's antenna check read a net into an SRAM's BIST address pin at a
+# ratio of 243 where the router's own check read none over 200. Where
+# ANTENNA_RATIO_MARGIN is set, antennas are repaired once more below the
+# ratios by that margin, in percent, and the repaired nets routed again.
+if {[info exists ::env(ANTENNA_RATIO_MARGIN)]} {
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_route {*}$::all_args
+    if {[check_antennas]} {
+        error "post_route: antenna violations remain after the repair with margin"
+    }
+}
