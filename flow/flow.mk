@@ -168,7 +168,7 @@ LANE_VIEW_DIR := $(FLOW_BUILD)/$(LANE_NAME)/views
 LANE_VIEWS    := $(LANE_VIEW_DIR)/$(LANE_NAME).lef
 
 # Scripts that only read a layout start nothing again
-REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
+REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/watch_paths.tcl flow/common/write_def.tcl flow/common/write_views.tcl \
                   flow/common/write_abstract.tcl flow/common/pin_antennas.tcl flow/common/picture.tcl
 layout_inputs   = $(OUTLINE) $(call flow_sdc,$(1)) $(foreach dir,$(call level_dirs,$(1)),$(wildcard $(dir)/*)) \
                   $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/common/*.tcl))
@@ -250,6 +250,18 @@ timing-%:
 	    || (tail $(call ORFS_RESULTS,$*)/$(STAGE).timing; false)
 	grep -E '^(slow|fast) |^tns|^Design area' $(call ORFS_RESULTS,$*)/$(STAGE).timing
 
+# The paths named for the first placement: at the lane the response
+# write path, the BIST read-back and the histogram write pipeline, at the
+# top rst_n into each lane, as make watch-fitter3_lane STAGE=3_place
+watch_level = $(if $(filter $(LANE_NAME),$(1)),lane,top)
+
+watch-%:
+	WATCH_LIBS="$(call corner_libs,slow) $(call lane_lib,$*,slow)" WATCH_LEVEL=$(call watch_level,$*) \
+	    LANE_MASTER=$(LANE_NAME) STAGE_ODB=$(call ORFS_RESULTS,$*)/$(STAGE).odb STAGE_SDC=$(call signoff_sdc,$*) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/common/watch_paths.tcl \
+	    > $(call ORFS_RESULTS,$*)/$(STAGE).watch 2>&1 || (tail $(call ORFS_RESULTS,$*)/$(STAGE).watch; false)
+	grep '^watch_paths:' $(call ORFS_RESULTS,$*)/$(STAGE).watch
+
 # DEF of a stage's database, for sign-off, the checks and the pictures
 %.def: %.odb
 	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
@@ -262,13 +274,13 @@ PICTURE_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 TOP_PICTURE   ?= 6_final
 picture_run    = mkdir -p $(PICTURES) && PICTURE_DEF=$(1) PICTURE_PNG=$(PICTURES)/$(2).png \
                  PICTURE_LEFS="$(PICTURE_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
-                 openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$(2).log 2>&1 \
+                 timeout 600 openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$(2).log 2>&1 \
                  || (tail $(PICTURES)/$(2).log; false)
 
-$(PICTURES)/$(LANE_NAME).png: $(LANE_RESULTS)/6_final.odb flow/common/picture.tcl
+$(PICTURES)/$(LANE_NAME).png: $(LANE_RESULTS)/6_final.def flow/common/picture.tcl
 	$(call picture_run,$(LANE_RESULTS)/6_final.def,$(LANE_NAME),)
 
-$(PICTURES)/$(TOP_NAME).png: $(TOP_RESULTS)/$(TOP_PICTURE).odb flow/common/picture.tcl
+$(PICTURES)/$(TOP_NAME).png: $(TOP_RESULTS)/$(TOP_PICTURE).def flow/common/picture.tcl
 	$(call picture_run,$(TOP_RESULTS)/$(TOP_PICTURE).def,$(TOP_NAME),$(LANE_VIEWS))
 
 .PHONY: pictures
@@ -294,6 +306,33 @@ check-floorplan-top: $(TOP_RESULTS)/$(PLACED).def
 check-route: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	$(PYTHON) scripts/check_route.py --level $(LANE_NAME) --logs $(FLOW_BUILD)/$(LANE_NAME)/logs/ihp-sg13g2/$(LANE_NAME)/base
 	$(PYTHON) scripts/check_route.py --level $(TOP_NAME) --logs $(FLOW_BUILD)/$(TOP_NAME)/logs/ihp-sg13g2/$(TOP_NAME)/base
+
+# The top's lane scripts with a lane master name that matches no
+# instance: the stock flow's floorplan must stop in the macro placement,
+# and each other script, sourced on the database of the stage where the
+# flow runs it, must stop with its message
+LANE_MASTER_CHECK := $(FLOW_BUILD)/lane_master_check
+LANE_MASTER_WRONG := no_such_lane
+lane_master_stages := macros.tcl:2_1_floorplan regions.tcl:2_2_floorplan_macro pdn.tcl:2_3_floorplan_tapcell \
+                      lane_straps.tcl:2_4_floorplan_pdn reset_trunk.tcl:3_2_place_iop lane_antennas.tcl:5_1_grt
+LANE_MASTER_MESSAGE := no instance of the lane master $(LANE_MASTER_WRONG)\|no rst_n pin on an instance of the lane master $(LANE_MASTER_WRONG)
+
+.PHONY: check-lane-master
+check-lane-master: $(TOP_RESULTS)/5_1_grt.odb
+	rm -rf $(LANE_MASTER_CHECK)
+	mkdir -p $(LANE_MASTER_CHECK)/results/ihp-sg13g2/$(TOP_NAME)/base
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_MASTER_CHECK)/results/ihp-sg13g2/$(TOP_NAME)/base/
+	! $(subst WORK_HOME=$(FLOW_BUILD)/$(TOP_NAME),WORK_HOME=$(LANE_MASTER_CHECK),$(call ORFS_MAKE,$(TOP_NAME))) \
+	    -o $(LANE_MASTER_CHECK)/results/ihp-sg13g2/$(TOP_NAME)/base/1_2_yosys.v \
+	    -o $(LANE_MASTER_CHECK)/results/ihp-sg13g2/$(TOP_NAME)/base/1_2_yosys.sdc \
+	    LANE_MASTER=$(LANE_MASTER_WRONG) floorplan > $(LANE_MASTER_CHECK)/floorplan.log 2>&1
+	grep -m 1 "$(LANE_MASTER_MESSAGE)" $(LANE_MASTER_CHECK)/floorplan.log
+	$(foreach entry,$(lane_master_stages),\
+	    ! env $$(sed -n 's/^export \(TOP_[A-Z_]*COLUMN\|TOP_[A-Z_]*CHANNEL\) *= *\([0-9.]*\)$$/\1=\2/p' $(OUTLINE)) \
+	        LANE_MASTER=$(LANE_MASTER_WRONG) CHECK_ODB=$(TOP_RESULTS)/$(lastword $(subst :, ,$(entry))).odb \
+	        CHECK_SCRIPT=$(abspath flow/fitter/$(firstword $(subst :, ,$(entry)))) \
+	        $(PNR_RUN) flow/common/source_check.tcl > $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log 2>&1 && \
+	    grep "^source_check:" $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log | grep "$(LANE_MASTER_MESSAGE)" &&) true
 
 # Early sign-off on each level's placed layout
 early: early-lane early-top

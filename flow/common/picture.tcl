@@ -4,7 +4,11 @@
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
-read_def $::env(PICTURE_DEF)
+# The window stays open after an error, so every error ends the session
+if {[catch {read_def $::env(PICTURE_DEF)} message]} {
+    puts "picture: $message"
+    exit 1
+}
 
 # Fill cells hide the placement, and the signal nets the floorplan
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -33,3 +33,14 @@ export ADDITIONAL_GDS       = $(LANE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(LANE_TIMING_slow)
 export ADDITIONAL_FAST_LIBS = $(LANE_TIMING_fast)
 export ADDITIONAL_TYP_LIBS  = $(LANE_TIMING_typ)
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+# rst_n at the west end of its edge, since the northern lane's pin lies
+# 1.7 mm above the south edge, and the solver at mid-height against the
+# lanes, over this share of the east column's width
+export TOP_RESET_PIN_SPAN    = 20
+export POST_MACRO_PLACE_TCL  = $(PROJECT_ROOT)/flow/fitter3/regions.tcl
+export SOLVER_REGION_WIDTH   = 0.6
+export SOLVER_REGION_DENSITY = 0.6

@@ -9,3 +9,11 @@ export DESIGN_NAME     = fitter3_lane
 export DESIGN_NICKNAME = fitter3_lane
 
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter3_lane/synth/fitter3_lane.v
+
+# ===============================================================
+# Route
+# ===============================================================
+# Sign-off's antenna check read one net into an SRAM's BIST address pin
+# above the limit where the router's own check passed it, so this lane's
+# antennas are repaired with a margin after the routed timing repair
+export ANTENNA_RATIO_MARGIN = 30
