@@ -53,4 +53,9 @@ while {$gap > 0.1} {
 global_connect
 puts [format "clock_match: %d buffers, axil_clk now %.3f ns ahead of clk" $added $gap]
 
+# A level's own matching of further clock pins, where it has one
+if {[info exists ::env(CLOCK_MATCH_TCL)]} {
+    source $::env(CLOCK_MATCH_TCL)
+}
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

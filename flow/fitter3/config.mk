@@ -44,3 +44,10 @@ export TOP_RESET_PIN_SPAN    = 20
 export POST_MACRO_PLACE_TCL  = $(PROJECT_ROOT)/flow/fitter3/regions.tcl
 export SOLVER_REGION_WIDTH   = 0.6
 export SOLVER_REGION_DENSITY = 0.6
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+# The lanes' clock pins are delayed to the top's registers after the
+# axil_clk match, before the repair
+export CLOCK_MATCH_TCL = $(PROJECT_ROOT)/flow/fitter3/lane_clock_match.tcl
