@@ -8,6 +8,7 @@ include flow/respin.mk
 include flow/parasitics.mk
 include scripts/scripts.mk
 include derivative/derivative.mk
+include derivative/bench.mk
 include flow/views.mk
 
 PYTHON  ?= python3

@@ -262,3 +262,46 @@ bind bist_access reset_state_check u_reset_track (
   .state       ({read_track[0], read_track[1], read_track[2], read_track[3], read_track[4]}),
   .reset_state ('0)
 );
+
+// ===============================================================
+// Solver traffic
+// ===============================================================
+// A request goes to core 0 when it is free, else to core 1, so a second
+// core that never starts leaves every result correct while its logic goes
+// untested. In the workload run every core must start at least once.
+module solver_traffic_check #(
+  parameter int CORES = 1
+)
+(
+  input logic             clk,
+  input logic             rst_n,
+  input logic [CORES-1:0] start
+);
+
+  int starts [CORES];
+
+  initial
+    foreach (starts[core])
+      starts[core] = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1)
+      foreach (starts[core])
+        if (start[core] === 1'b1)
+          starts[core]++;
+
+  always @(posedge fitter_tb.test_done)
+    if (fitter_tb.test_name == "workload")
+      foreach (starts[core]) begin
+        $display("%m: core %0d of %0d started %0d solves", core, CORES, starts[core]);
+        if (starts[core] == 0)
+          fitter_tb.fail($sformatf("%m: solver core %0d never started in the workload", core));
+      end
+
+endmodule
+
+bind solver solver_traffic_check #(.CORES(CORES)) u_traffic_check (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .start (core_start)
+);
