@@ -1718,10 +1718,12 @@ module fitter_tb;
     longint release_edge;
     int     stall_pixel;
 
-    count       = pixel_count < 14 ? pixel_count : 14;
+    // Two pixels for every phase before the stall, so that fits end behind
+    // release entries that hold stalled results
+    count       = 4 * lanes + 4 > 14 ? 4 * lanes + 4 : 14;
     stall_pixel = 4;
-    if (count < 10)
-      fail($sformatf("case %s has %0d pixels, backpressure needs 10", case_name, count));
+    if (pixel_count < count)
+      fail($sformatf("case %s has %0d pixels, backpressure needs %0d", case_name, pixel_count, count));
 
     // the last four pixels wait for the stall, so that beats meet it
     start_case(1'b0, 1'b0);
@@ -2162,13 +2164,80 @@ module fitter_tb;
   // Test: release
   // ---------------------------------------------------------------
 
+  // The result output keeps each release cycle in one of 4 x LANES queue
+  // entries, taken in turn from the reset, as a count of TIME_BITS bits
+  // from the reset. A stuck bit in the due test of one entry shows only in
+  // a late result whose release cycle holds the other value, so the run
+  // goes on until every entry has held both values of every bit.
+  localparam int TIME_BITS     = 15;
+  localparam int MAX_ENTRIES   = 20;
+  localparam int COVER_PIXELS  = 40;
+
+  longint                 core_reset_edge = 0;
+  logic [TIME_BITS-1:0]   entry_ones  [MAX_ENTRIES];
+  logic [TIME_BITS-1:0]   entry_zeros [MAX_ENTRIES];
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      core_reset_edge <= cycle;
+
+  function automatic logic [TIME_BITS-1:0] release_time(input longint last_beat_edge);
+    return TIME_BITS'(last_beat_edge + LATENCY - core_reset_edge - 1);
+  endfunction
+
+  function automatic void note_release_time(input int entries);
+    int                   entry;
+    logic [TIME_BITS-1:0] value;
+    entry              = (model_pixels - 1) % entries;
+    value              = release_time(last_stamp_edge);
+    entry_ones[entry]  = entry_ones[entry] | value;
+    entry_zeros[entry] = entry_zeros[entry] | ~value;
+  endfunction
+
+  function automatic int entries_short(input int entries);
+    int short;
+    short = 0;
+    for (int entry = 0; entry < entries; entry++)
+      if ((entry_ones[entry] & entry_zeros[entry]) != '1)
+        short++;
+    return short;
+  endfunction
+
+  // The shortest pause from first_pause on after which a pixel that loads
+  // in load_cycles gives its entry every value that it lacks
+  function automatic int covering_pause(input int entry, input longint start_edge, input longint load_cycles,
+                                        input int first_pause);
+    logic [TIME_BITS-1:0] need_ones;
+    logic [TIME_BITS-1:0] need_zeros;
+    logic [TIME_BITS-1:0] value;
+    need_ones  = entry_zeros[entry] & ~entry_ones[entry];
+    need_zeros = entry_ones[entry] & ~entry_zeros[entry];
+    for (int pause = first_pause; pause < first_pause + 2 ** TIME_BITS; pause++) begin
+      value = release_time(start_edge + pause + load_cycles);
+      if ((value & need_ones) == need_ones && (~value & need_zeros) == need_zeros)
+        return pause;
+    end
+    return first_pause;
+  endfunction
+
   task automatic test_release();
-    int count;
+    int     count;
+    int     entries;
+    int     extra;
+    int     pause;
+    longint start_edge;
+    longint load_cycles;
 
     count = pixel_count < RELEASE_PIXELS ? pixel_count : RELEASE_PIXELS;
     if (count < RELEASE_PIXELS)
       fail($sformatf("case %s has %0d pixels, release needs %0d", case_name, count, RELEASE_PIXELS));
     sink_pattern = 1'b1;
+    entries      = 4 * lanes;
+    load_cycles  = LATENCY;
+    for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
+      entry_ones[entry]  = '0;
+      entry_zeros[entry] = '0;
+    end
     start_case(1'b0, 1'b0);
 
     // pixels one at a time after random pauses, so that release cycles
@@ -2176,17 +2245,44 @@ module fitter_tb;
     for (int pixel = 0; pixel < count; pixel++) begin
       @(posedge clk);
       send_pixels(pixel, 1);
+      start_edge = cycle + 1;
       wait_source_done(LATENCY);
+      if (last_stamp_edge - start_edge < load_cycles)
+        load_cycles = last_stamp_edge - start_edge;
+      note_release_time(entries);
       source_random = xorshift(source_random);
       repeat (source_random[12:0]) @(posedge clk);
     end
+
+    // further pixels, each after the pause that completes its entry, and
+    // no closer than the pixel rate, so that no pixel waits for a phase
+    extra = 0;
+    while (entries_short(entries) > 0 && extra < COVER_PIXELS && failures == 0) begin
+      @(posedge clk);
+      pause = covering_pause(model_pixels % entries, cycle + 1, load_cycles,
+                             LANE_CYCLES / lanes > load_cycles ? LANE_CYCLES / lanes - int'(load_cycles) : 0);
+      repeat (pause) @(posedge clk);
+      send_pixels((count + extra) % pixel_count, 1);
+      start_edge = cycle + 1;
+      wait_source_done(LATENCY);
+      if (last_stamp_edge - start_edge < load_cycles)
+        load_cycles = last_stamp_edge - start_edge;
+      note_release_time(entries);
+      extra++;
+    end
+    if (entries_short(entries) > 0)
+      fail($sformatf("%0d of %0d release entries lack a value of a time bit after %0d further pixels",
+                     entries_short(entries), entries, extra));
+    else
+      $display("release: %0d further pixels complete every time bit of %0d release entries", extra, entries);
+
     wait_results(LATENCY + 20000);
     wait_idle("after the release pattern");
     check_counters("after the release pattern");
-    if (model_results != count)
-      fail($sformatf("%0d results for %0d pixels", model_results, count));
-    if (model_late != count)
-      fail($sformatf("%0d late results for %0d pixels", model_late, count));
+    if (model_results != count + extra)
+      fail($sformatf("%0d results for %0d pixels", model_results, count + extra));
+    if (model_late != count + extra)
+      fail($sformatf("%0d late results for %0d pixels", model_late, count + extra));
     if (loads_on_free != close_releases || close_releases < count / 2)
       fail($sformatf("%0d releases in the cycle after a second beat, %0d within %0d cycles of the previous release",
                      loads_on_free, close_releases, HOLD_LIMIT));
