@@ -544,3 +544,179 @@ same lines at both tops: 25 of 30 caught, no mutant set aside, and the note
 on survivor 28 above. There too the second analysis of mutant 28
 (proofs/spread28.log) stopped without a verdict after about 15 s, at frame
 52 at the base's top and at frame 70 at the respin's.
+
+12 Three-Lane Derivative
+========================
+
+The derivative fitter3 has draws of its own, because its RTL text differs
+from the two-lane part's. The second solver core is instantiated, and change
+2 puts the clamp flag into the result output. The draws are made on the
+derivative's copy of the sources (make fitter3-src), over fitter3 with three
+lanes and over fitter3_lane placed in lane 0 of the top, and judged by the
+same twelve runs at three lanes. The figures below come from make
+fitter3-mutants, which runs ``signoff run signoff/fitter3.toml --only mutants
+-j 4`` and the same command on signoff/fitter3_lane.toml. Each was run once at
+commit e9a7d8b and once at commit bfc6db8, on the same draws, since the RTL
+did not change between them. The column "bench alone" is the sign-off's note
+on the bench of the design file without the second testbench, which is what
+binds at a release.
+
+============  ==============  ========  ========  ===========  ========
+Level         Draw            Before    After     Bench alone  Bar
+============  ==============  ========  ========  ===========  ========
+fitter3       all modules     24 of 30  25 of 30  23 of 30     26 of 30
+fitter3       control logic   18 of 20  19 of 20  19 of 20     14 of 20
+fitter3_lane  all modules     26 of 30  26 of 30  26 of 30     26 of 30
+fitter3_lane  control logic   17 of 20  17 of 20  17 of 20     14 of 20
+============  ==============  ========  ========  ===========  ========
+
+The top's bar over all modules is missed by one mutant, and at a release by
+three. Mutants 3 and 29 are the two-lane part's mutants 1 and 28 of section
+10, caught only by the second testbench's resets run. The sign-off refuses
+``signoff run signoff/fitter3.toml --release --only mutants`` with "SIGNOFF
+ERROR: a release runs every check: drop --only" (exit 2), so the release's
+count is taken from the note, as in section 11. The lane's draw holds the
+same mutants as the two-lane lane's, in the same places and with the same
+verdicts, and the lane's bars are met.
+
+The changes are these. The backpressure run sends 4 x LANES + 4 pixels, at
+least 14, so that two pixels of every phase come before the 20,000-cycle
+stall and fits end behind release entries that hold stalled results. The
+release run goes on after its 32 pixels until each of the 4 x LANES release
+queue entries has held both values of every bit of its 15-bit release cycle,
+each further pixel after the pause that gives its entry the values it lacks.
+At three lanes 12 further pixels complete the 12 entries, and at two lanes 13
+complete the 8. A scratch copy of the bench allowed no further pixel and
+failed with "12 of 12 release entries lack a value of a time bit after 0
+further pixels". By the simulator's own wall times the twelve runs take 9.2 s
+together at three lanes (the release run 2.1 s) and 6.3 s at two lanes. Both
+levels of the two-lane part and of the respin still pass. The two-lane
+backpressure run is unchanged (14 pixels), but its release run now has 13
+further pixels, and the two-lane mutant checks were not run again.
+
+13 Survivors of the Derivative
+==============================
+
+The top's survivors of the first check are listed below, with the run that
+now catches each one or the reason that no run can.
+
+===  =============================================  ===============================================
+No.  Mutant                                         Run or reason
+===  =============================================  ===============================================
+25   release_queue.sv:66, bit 9 of entry 1's        release. Entry 1's release cycles in the first
+     release cycle stuck at 1 in its due test       32 pixels all had bit 9 set. The further pixel
+                                                    of entry 1 is released at a cycle with bit 9
+                                                    clear, its due flag is not set when its first
+                                                    beat is refused, and pixel 37 leaves with
+                                                    LATE = 0, where LATE = 1 is expected.
+101  sequencer.sv:278, 'move_ctx == 4'(c)' stuck    backpressure. Context 4 (lane 2, phase 0) takes
+     at 1 for context 4                             the move of every other context as its own, so
+                                                    a result that waits there behind its stalled
+                                                    release entry is dropped when another context
+                                                    moves first. The run ends with 11 results for
+                                                    16 pixels.
+7    fp32_leading_zeros.sv:34, in core 1's FMA, the None found. The mutant miscounts only when the
+     upper half of level 2 group 17 taken as zero   leading one of the FMA's sum lies in bit 17 or
+                                                    18 of its 75-bit magnitude and bits 16 and 15
+                                                    are clear, a sum between 2^17 and 2^19 units of
+                                                    the product's last place. The normalization then
+                                                    shifts the leading one out and the result
+                                                    flushes to zero. Such a cancellation of at least 28
+                                                    bits is rare (section 5), and no case holds one in
+                                                    a solve that core 1 serves. The single-pixel
+                                                    cases of the extreme run, the singular case
+                                                    among them, never reach core 1, because one
+                                                    pixel requests a solve at most once in 700
+                                                    cycles and core 0 is then always free. The
+                                                    search for such a pixel was not made.
+18   fp32_max.sv:15, subnormal test of operand_a    None. The mutant changes the floor's operand a
+     stuck at 0 in core 1's DAMP_FLOOR maximum      only when it is subnormal. That operand is a
+                                                    diagonal element of the solver's register file,
+                                                    written from a sum word or a fused
+                                                    multiply-add. Sum words are integers converted
+                                                    with biased exponents from 87 to 179, and the
+                                                    fused multiply-add and the reciprocal flush
+                                                    every result below 2^-126 to zero, so no
+                                                    register ever holds a subnormal.
+2    sram_256x16.sv:53, lane 2's histogram slot 1,  None, as in section 7 for mutant 95. The
+     functional enable not masked in the first      functional port is used only while the fitter is
+     quiet cycle                                    busy, and BIST mode changes only while it is
+                                                    idle.
+9    fp32_fma.sv:98, inf_sign_m stuck at 1 in core  None, as in section 9 for mutant 4.
+     0
+17   sequencer.sv:383, bit 27 of the lower lanes'   None, as in section 2 for mutant 14. The lanes'
+     word stuck at 0 where a lane's sum word is     sum windows come 233 or 234 cycles apart from
+     merged                                         fixed slot offsets, and the sequencer's own
+                                                    contract that at most one bit of sum_valid_q is
+                                                    set holds in every run, so the lower lanes'
+                                                    part is zero wherever the merge is used.
+111  lane_scheduler.sv:101, slot_end inverted as    None, as in section 6 for mutant 106. Lane 1's
+     the load condition of cmd_acc_slot             cmd_acc_slot follows the phase's histogram slot
+                                                    in every cycle but the slot's last, and the lane
+                                                    takes it only with cmd_start, in the cycle after
+                                                    the slot's last. Its value there is that of the
+                                                    slot's last but one cycle, which is the same,
+                                                    because the slot of a phase changes only at its
+                                                    commit at offset 600.
+===  =============================================  ===============================================
+
+The lane's survivors are those of section 7 (4, 9, 19 and 22 of all modules,
+95, 96 and 99 of the control logic), with the same reasons. Each lane runs
+the same slot schedule at three lanes, only offset by 233 or 234 cycles, and
+an answer comes a fixed time after its request on either core.
+
+Mutant 7 is the only survivor of the top that a better case could reach, and
+it alone stands between the top and the bar of 26 with the second testbench.
+At a release the top stays three short, because mutants 3 and 29 are
+reached only from inside the design.
+
+14 Coverage, Cross Runs and Solver Traffic
+==========================================
+
+The line and branch coverage of the derivative, from make fitter3-coverage
+at commit bfc6db8, is given below. The one exclusion is that of the two-lane
+part, and it holds at three lanes too, because bist_access gives each lane
+the top's select modulo 6 whatever the lane count.
+
+============  ==================  ==================  ========
+Level         Lines               Branches            Target
+============  ==================  ==================  ========
+fitter3       1,410 of 1,411      748 of 749          90%
+fitter3_lane  311 of 311          112 of 112          90%
+============  ==================  ==================  ========
+
+The point not reached at the top is the default arm of the sign case in
+fp32_max.sv (line 38), which needs both operands negative, and no run gives
+a negative diagonal element. The bench of the design
+file alone gives 99.9% of both at the top.
+
+Coverage counts the two solver cores as one module, so it cannot show that
+both carry traffic. The solver traffic check of tb/fitter_tb_checks.sv counts
+the starts of every core, and make fitter3-coverage runs the workload once
+more in the four-state simulator with it. It reads:
+
+::
+
+    fitter_tb.dut.u_solver.u_traffic_check: core 0 of 2 started 227 solves
+    fitter_tb.dut.u_solver.u_traffic_check: core 1 of 2 started 213 solves
+
+These are the 440 solves of the 40 pixels. A scratch copy of the two-lane
+solver with two cores, where core 1 never starts, fails the check with
+"solver core 1 never started in the workload", and the two-lane part with
+its one core passes it.
+
+make fitter3-cross runs the derivative's bench on its RTL with one change
+moved, each run of which must fail on a result beat. With the rtl/ part of
+change 1 added (a weight floor of two counts), the numeric run fails at
+pixel 0 with D1 = 62342 for 62341 and D2 = 63198 for 63187, and at pixel 4. With
+the rtl/ part of change 2 taken out, the clamp run fails at pixels 0, 1 and
+2 with CLAMP = 0 where the case's flag is 1. The clamp run checks bit 62 of
+every second beat against the case's clamp flag (second_beat in the
+derivative's fitter_tb.sv), checks that each line of expected.hex carries the
+flag of clamped.hex in that bit (load_case), and compares CLAMPED with the
+count of those flags after every release (follow_results, with
+check_clamp_run requiring a read after each of the 12 releases).
+
+The top's design check could not be run, because flow/fitter3/config.mk does
+not exist yet. Mutant 7 was not searched for, and the two-lane mutant checks
+were not repeated after the changes of section 12.
