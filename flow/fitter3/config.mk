@@ -51,3 +51,4 @@ export SOLVER_REGION_DENSITY = 0.6
 # The lanes' clock pins are delayed to the top's registers after the
 # axil_clk match, before the repair
 export CLOCK_MATCH_TCL = $(PROJECT_ROOT)/flow/fitter3/lane_clock_match.tcl
+export LANE_CLOCK_LAG  = 0.45

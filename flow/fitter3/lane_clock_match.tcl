@@ -7,7 +7,7 @@
 # which enters every lane unregistered, loses that time. Clock buffers are
 # chained at each lane's clock pin until the lane's latest sink, by its
 # timing view, is no earlier than the mean of the top's registers at the
-# slow corner.
+# slow corner, plus a lag.
 # Sourced by clock_match.tcl, with the constraints read and the clocks
 # propagated
 set block  [ord::get_db_block]
@@ -34,6 +34,11 @@ proc pin_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
+# Sign-off's slow corner, with its largest wire resistance and the
+# derates over the top's longer tree, read the top's registers about
+# 0.25 ns later against the lanes than the flow's estimate, so the lanes
+# lag by LANE_CLOCK_LAG on top
+set lag    $::env(LANE_CLOCK_LAG)
 set target [mean_clock_arrival clk slow]
 set lanes  0
 if {[catch {get_cells *} cells]} {
@@ -51,7 +56,7 @@ foreach cell $cells {
     set added 0
     set gap   [expr {$target - [pin_arrival $pin] - $lane_insertion}]
     puts [format "lane_clock_match: [$inst getName] latest sink %.3f ns ahead of the top's registers" $gap]
-    while {$gap > 0.05} {
+    while {$gap > 0.05 - $lag} {
         if {$added == 8} {
             error "lane_clock_match: [$inst getName] still $gap ns ahead after 8 buffers"
         }
