@@ -22,7 +22,7 @@ UTILIZATION_SLACK = 1.5     # % either way
 SRAM_EAST_LEAST   = 120.0   # um from a lane SRAM to the lane's east edge
 DIE_LIMIT         = 7.0e6   # um2
 SIGNAL_LAYERS     = ('Metal2', 'Metal3', 'Metal4', 'Metal5')
-CHAINS            = {'fitter_lane': {'clk': 4}, 'fitter': {'clk': 4, 'axil_clk': 1}}
+CHAINS            = {'lane': {'clk': 4}, 'top': {'clk': 4, 'axil_clk': 1}}
 
 LANE_ORDER = ['u_response', 'u_curve_0', 'u_hist_0']
 TOP_EDGES = [
@@ -166,9 +166,17 @@ class Report:
 
 
 def flow_setting(config, name):
+    """The last value a level's settings give, through the settings they include."""
+    value = None
     with open(config) as text:
-        match = re.search(rf'^export\s+{name}\s*=\s*(.*)$', text.read(), re.M)
-    return match.group(1).strip() if match else None
+        for line in text:
+            included = re.match(r'^include\s+\$\(PROJECT_ROOT\)/(\S+)\s*$', line)
+            assigned = re.match(rf'^export\s+{name}\s*=\s*(.*)$', line)
+            if included:
+                value = flow_setting(os.path.join(PROJECT, included.group(1)), name) or value
+            elif assigned:
+                value = assigned.group(1).strip()
+    return value
 
 
 def core_box(layout):
@@ -188,7 +196,7 @@ def box_of(component, sizes):
     return component['x'], component['y'], component['x'] + width, component['y'] + height
 
 
-def check_utilization(report, level, layout, sizes, synthesized, libraries, core):
+def check_utilization(report, level, top, layout, sizes, synthesized, libraries, core):
     """Cells with scan over the core, the lane's SRAMs as cells and the top's lanes as holes."""
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     library = read_liberty(libraries)
@@ -196,7 +204,7 @@ def check_utilization(report, level, layout, sizes, synthesized, libraries, core
     macros = [component for component in layout.components.values()
               if component['master'] not in library or library[component['master']].macro]
     macro_area = sum(sizes[component['master']][0] * sizes[component['master']][1] for component in macros)
-    if level == 'fitter':
+    if top:
         start = 100.0 * totals.scan_area / (core_area - macro_area)
         passed = start <= UTILIZATION + UTILIZATION_SLACK
         detail = f'{start:.1f}% at the start (own cells with scan over the core beside the lanes), ' \
@@ -210,8 +218,8 @@ def check_utilization(report, level, layout, sizes, synthesized, libraries, core
     placed = sum(sizes[component['master']][0] * sizes[component['master']][1]
                  for component in layout.components.values()
                  if not component['master'].startswith('sg13g2_fill') and component not in macros)
-    free_area = core_area - macro_area if level == 'fitter' else core_area
-    with_macros = 0 if level == 'fitter' else macro_area
+    free_area = core_area - macro_area if top else core_area
+    with_macros = 0 if top else macro_area
     print(f'      {"":<22} {100.0 * (placed + with_macros) / free_area:.1f}% as placed')
 
 
@@ -291,9 +299,9 @@ def check_lane_macros(report, layout, sizes, core):
     report.check(facing, 'curve buffers', 'face each other across the centre channel')
 
 
-def check_top_macros(report, layout, sizes):
+def check_top_macros(report, layout, sizes, lane_name):
     lanes = sorted(((int(re.search(r'(\d+)', name).group(1)), box_of(component, sizes), component)
-                    for name, component in layout.components.items() if component['master'] == 'fitter_lane'),
+                    for name, component in layout.components.items() if component['master'] == lane_name),
                    key=lambda entry: entry[0])
     report.check(bool(lanes), 'lanes', f'{len(lanes)} lanes')
     stacked = all(lanes[i][1][1] >= lanes[i + 1][1][3] for i in range(len(lanes) - 1))
@@ -326,10 +334,10 @@ def read_supply_pins(path, layer):
     return pins
 
 
-def check_lane_supplies(report, layout, lane_lef):
+def check_lane_supplies(report, layout, lane_lef, lane_name):
     """Every TopMetal1 supply pin of every lane lies under a top strap of its net."""
     pins = read_supply_pins(lane_lef, 'TopMetal1')
-    lanes = [component for component in layout.components.values() if component['master'] == 'fitter_lane']
+    lanes = [component for component in layout.components.values() if component['master'] == lane_name]
     bare = []
     for lane in lanes:
         for net, left, bottom, right, top in pins:
@@ -344,7 +352,7 @@ def check_lane_supplies(report, layout, lane_lef):
                  + (f', such as {bare[0]}' if bare else ''))
 
 
-def check_chains(report, level, layout):
+def check_chains(report, role, layout):
     flops = {name for name, component in layout.components.items() if component['master'].startswith('sg13g2_sdf')}
     plain = [name for name, component in layout.components.items()
              if re.match(r'sg13g2_dfrbp', component['master'])]
@@ -363,7 +371,7 @@ def check_chains(report, level, layout):
         report.check(False, 'scan chains', f'{len(unstitched)} flops not in a chain, such as {sorted(unstitched)[0]}')
         return
     heads = sorted(name for name, source in driver_of.items() if source[0] == 'PIN')
-    wanted = sum(CHAINS[level].values())
+    wanted = sum(CHAINS[role].values())
     report.check(len(heads) == wanted, 'scan chains', f'{len(heads)} chains, {wanted} wanted')
 
 
@@ -372,17 +380,19 @@ def check_chains(report, level, layout):
 # ===============================================================
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--level', required=True, choices=['fitter_lane', 'fitter'])
+    parser.add_argument('--level', required=True, help='the top, or the lane, whose name is the top\'s with _lane')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--flow', required=True, help='build folder of the flow')
     parser.add_argument('--chains', action='store_true', help='also require stitched scan chains')
     args = parser.parse_args()
 
+    role = 'lane' if args.level.endswith('_lane') else 'top'
+    lane_name = args.level if role == 'lane' else f'{args.level}_lane'
     config = os.path.join(PROJECT, 'flow', args.level, 'config.mk')
     synthesized = os.path.join(args.flow, args.level, 'synth', f'{args.level}.v')
     libraries = [os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib')] + \
         sorted(glob.glob(os.path.join(KIT, 'sg13g2_sram', 'lib', 'RM_IHPSG13_1P_256x*_c2_bm_bist_slow_1p08V_125C.lib')))
-    lane_lef = os.path.join(args.flow, 'fitter_lane', 'views', 'fitter_lane.lef')
+    lane_lef = os.path.join(args.flow, lane_name, 'views', f'{lane_name}.lef')
     lefs = [os.path.join(KIT, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')] + \
         sorted(glob.glob(os.path.join(KIT, 'sg13g2_sram', 'lef', 'RM_IHPSG13_1P_256x*_c2_bm_bist.lef'))) + \
         glob.glob(lane_lef)
@@ -400,20 +410,20 @@ def main():
             raise ValueError(f'{config} sets no MACRO_KEEPOUT_X or MACRO_KEEPOUT_Y')
         core = core_box(layout)
         macros = {name: box_of(component, sizes) for name, component in layout.components.items()
-                  if component['master'].startswith('RM_IHPSG13') or component['master'] == 'fitter_lane'}
+                  if component['master'].startswith('RM_IHPSG13') or component['master'] == lane_name}
 
         check_placed(report, layout)
-        check_utilization(report, args.level, layout, sizes, synthesized, libraries, core)
+        check_utilization(report, args.level, role == 'top', layout, sizes, synthesized, libraries, core)
         check_keepouts(report, layout, sizes, macros, float(keepout_x), float(keepout_y))
-        check_pin_sides(report, layout, LANE_EDGES if args.level == 'fitter_lane' else TOP_EDGES)
+        check_pin_sides(report, layout, LANE_EDGES if role == 'lane' else TOP_EDGES)
         check_layers(report, layout, config)
-        if args.level == 'fitter_lane':
+        if role == 'lane':
             check_lane_macros(report, layout, sizes, core)
         else:
-            check_top_macros(report, layout, sizes)
-            check_lane_supplies(report, layout, lane_lef)
+            check_top_macros(report, layout, sizes, lane_name)
+            check_lane_supplies(report, layout, lane_lef, lane_name)
         if args.chains:
-            check_chains(report, args.level, layout)
+            check_chains(report, role, layout)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         report.check(False, 'readable', str(error))
 

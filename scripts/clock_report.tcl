@@ -65,7 +65,7 @@ proc summary {clock found} {
     return $means
 }
 
-say "Clock trees of fitter with $lanes lanes, mode $mode, corner $corner"
+say "Clock trees of $top_name with $lanes lanes, mode $mode, corner $corner"
 say "  lane parasitics $lane_source: $lane_spef"
 say "  top parasitics  $top_source: $top_spef"
 say ""

@@ -42,24 +42,42 @@ foreach library $libraries {
 # ===============================================================
 # Hierarchy
 # ===============================================================
+# Each netlist holds its own level's module alone
+proc module_of {path what} {
+    set stream [open $path]
+    set found [regexp -all -inline -line {^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)} [read $stream]]
+    close $stream
+    set names [lmap {line name} $found { set name }]
+    if {[llength $names] != 1} {
+        fail "$what $path holds [llength $names] modules, one is expected"
+    }
+    return [lindex $names 0]
+}
+set top_name  [module_of $top_netlist "top netlist"]
+set lane_name [module_of $lane_netlist "lane netlist"]
+
 # Linked from Liberty alone, so a cell without a timing view leaves the
 # design unlinked rather than an empty box
 read_verilog $lane_netlist
 read_verilog $top_netlist
-if {![link_design -no_black_boxes fitter]} {
+if {![link_design -no_black_boxes $top_name]} {
     fail "an instance of the netlists has no Liberty cell or module"
 }
 
 set lane_cells {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set cell [get_cells -quiet "g_lane\[$lane\].u_lane"]
-    if {[llength $cell] != 1 || [get_property $cell ref_name] ne "fitter_lane"} {
-        fail "g_lane\[$lane\].u_lane is not an instance of fitter_lane"
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne $lane_name} {
+        fail "g_lane\[$lane\].u_lane is not an instance of $lane_name"
     }
     if {[llength [get_cells -quiet "g_lane\[$lane\].u_lane/*"]] == 0} {
         fail "g_lane\[$lane\].u_lane is linked empty"
     }
     lappend lane_cells $cell
+}
+set instances [llength [get_cells -quiet -hierarchical -filter "ref_name == $lane_name"]]
+if {$instances != $lanes} {
+    fail "$top_name holds $instances instances of $lane_name, $lanes expected"
 }
 
 # ===============================================================
@@ -136,7 +154,7 @@ proc level_of {pin} {
     return top
 }
 
-say "Flat timing of fitter with $lanes lanes, mode $mode, corner $corner"
+say "Flat timing of $top_name with $lanes lanes, mode $mode, corner $corner"
 say "  SDC             $sdc"
 say "  lane netlist    $lane_netlist"
 say "  top netlist     $top_netlist"

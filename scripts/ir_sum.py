@@ -88,6 +88,8 @@ def main():
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
 
+    # The stock flow keeps a level's logs under logs/PLATFORM/DESIGN/VARIANT
+    top_name = os.path.basename(os.path.dirname(os.path.dirname(os.path.abspath(args.top_flow_log))))
     lane_instances = {f'g_lane[{lane}].u_lane' for lane in range(args.lanes)}
     lines = []
     failures = 0
@@ -125,7 +127,7 @@ def main():
             output.write('\n'.join(lines) + '\n')
         return 1
 
-    say(f'Static IR drop of fitter with {args.lanes} lanes, {SUPPLY_V} V supply')
+    say(f'Static IR drop of {top_name} with {args.lanes} lanes, {SUPPLY_V} V supply')
     say(f"  lane {os.path.join(args.lane, 'ir')} (sign-off, worst at any instance)")
     say(f'  top  {top_source}')
     say()

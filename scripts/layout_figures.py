@@ -66,6 +66,10 @@ class Layout:
             content = text.read()
         if not re.search(r'^END DESIGN\s*$', content, re.M):
             raise ValueError(f'{path}: no END DESIGN, so the file is cut short')
+        match = re.search(r'^DESIGN\s+(\S+)\s*;', content, re.M)
+        if not match:
+            raise ValueError(f'{path}: no DESIGN name')
+        self.design = match.group(1)
         match = re.search(r'UNITS DISTANCE MICRONS (\d+)', content)
         if not match:
             raise ValueError(f'{path}: no UNITS')
@@ -328,24 +332,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lane-start', required=True, help='DEF of the lane at the floorplan')
     parser.add_argument('--lane-final', required=True, help='routed DEF of the lane')
-    parser.add_argument('--top-start', required=True, help='DEF of the top at the floorplan')
-    parser.add_argument('--top-final', required=True, help='routed DEF of the top')
+    parser.add_argument('--top-start', help='DEF of the top at the floorplan, left out for the lane alone')
+    parser.add_argument('--top-final', help='routed DEF of the top, left out for the lane alone')
     parser.add_argument('--lef', nargs='+', required=True, help='LEF of the cells, SRAMs and the lane')
     parser.add_argument('--lane-pins', required=True, help='pin script of the lane')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
+    if (args.top_start is None) != (args.top_final is None):
+        parser.error('--top-start and --top-final go together')
+    levels = [('lane start', args.lane_start), ('lane final', args.lane_final)]
+    if args.top_final:
+        levels += [('top start', args.top_start), ('top final', args.top_final)]
 
     with open(args.report, 'w') as output:
         table = Table(output)
         try:
             sizes = read_lef(args.lef)
-            blocks = {'fitter_lane'} & sizes.keys()
-            if not blocks:
-                raise ValueError('no LEF gives the lane abstract (fitter_lane)')
             edges = lane_edges(args.lane_pins)
-            layouts = {name: Layout(path, sizes) for name, path in
-                       (('lane start', args.lane_start), ('lane final', args.lane_final),
-                        ('top start', args.top_start), ('top final', args.top_final))}
+            layouts = {name: Layout(path, sizes) for name, path in levels}
+            lane = layouts['lane final'].design
+            blocks = {lane} & sizes.keys()
+            if args.top_final and not blocks:
+                raise ValueError(f'no LEF gives the lane abstract ({lane})')
+            top = layouts['top final'].design if args.top_final else None
         except (OSError, ValueError) as error:
             table.say(f'layout_figures: FAIL {error}')
             return 1
@@ -354,17 +363,18 @@ def main():
             table.say(f'{name:<11} {layout.path}')
         table.say()
         table.say(f'{"level":<12} {"figure":<38} {"value":>22} {"limit":>22} {"":>5}')
-        utilization(table, 'fitter_lane', layouts['lane start'], layouts['lane final'], sizes, blocks)
-        outline(table, 'fitter_lane', layouts['lane final'], limits=False)
-        pin_edges(table, 'fitter_lane', layouts['lane final'], edges)
-        utilization(table, 'fitter', layouts['top start'], layouts['top final'], sizes, blocks)
-        outline(table, 'fitter', layouts['top final'], limits=True)
-        pin_edges(table, 'fitter', layouts['top final'], TOP_EDGES)
-        try:
-            block_utilization(table, layouts['lane start'], layouts['top start'], sizes, blocks)
-        except (KeyError, ValueError) as error:
-            table.say(f'layout_figures: FAIL {error}')
-            return 1
+        utilization(table, lane, layouts['lane start'], layouts['lane final'], sizes, blocks)
+        outline(table, lane, layouts['lane final'], limits=False)
+        pin_edges(table, lane, layouts['lane final'], edges)
+        if top:
+            utilization(table, top, layouts['top start'], layouts['top final'], sizes, blocks)
+            outline(table, top, layouts['top final'], limits=True)
+            pin_edges(table, top, layouts['top final'], TOP_EDGES)
+            try:
+                block_utilization(table, layouts['lane start'], layouts['top start'], sizes, blocks)
+            except (KeyError, ValueError) as error:
+                table.say(f'layout_figures: FAIL {error}')
+                return 1
 
         table.say()
         table.say(f"layout_figures: {'FAIL' if table.misses else 'PASS'} ({table.misses} missed)")

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # scripts.mk : cross-level measurements and respin checks
 # ---------------------------------------------------------------
-REPORTS       ?= $(PROJECT_ROOT)/build/reports
+REPORTS       ?= $(PART_BUILD)/reports
 FLAT_THREADS  ?= 2
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= slow fast
@@ -11,10 +11,15 @@ FLAT_SDC_shift ?= constraints/fitter_shift.sdc
 
 # Flat timing, the clock report and the IR sum read one revision
 # (REVISION, base or respin, as for the views): its routed databases,
-# its sign-off runs, and a report folder of its own for the respin.
+# its sign-off runs, and a report folder of its own for the respin. The
+# derivative has the base alone.
 REVISION        ?= base
 revision_of      = $(call signoff_config,$(1),$(REVISION))
 REVISION_REPORTS = $(if $(filter base,$(REVISION)),$(REPORTS),$(REPORTS)/$(REVISION))
+
+ifeq ($(filter $(REVISION),$(PARASITIC_REVISIONS)),)
+$(error $(TOP_NAME) has no revision $(REVISION), only $(PARASITIC_REVISIONS))
+endif
 
 # ===============================================================
 # Parasitics and netlists
@@ -27,7 +32,7 @@ flat_netlist = $(call parasitics_netlist,$(1),$(REVISION))
 flat_source  = sign-off SPEF at $(FLAT_RC_$(2))
 FLAT_RC_slow := max RC
 FLAT_RC_fast := min RC
-FLAT_RECORDS  = $(foreach level,fitter_lane fitter,$(call parasitics_record,$(level),$(REVISION)))
+FLAT_RECORDS  = $(foreach level,$(LANE_NAME) $(TOP_NAME),$(call parasitics_record,$(level),$(REVISION)))
 
 # ===============================================================
 # Flat timing
@@ -36,9 +41,9 @@ FLAT_RECORDS  = $(foreach level,fitter_lane fitter,$(call parasitics_record,$(le
 # reported before the target fails on any of them.
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_SDC=$(FLAT_SDC_$(1)) \
            FLAT_LIBS="$(call corner_libs,$(2))" \
-           FLAT_LANE_NETLIST=$(call flat_netlist,fitter_lane,$(2)) FLAT_TOP_NETLIST=$(call flat_netlist,fitter,$(2)) \
-           FLAT_LANE_SPEF=$(call flat_spef,fitter_lane,$(2)) FLAT_TOP_SPEF=$(call flat_spef,fitter,$(2)) \
-           FLAT_LANE_SOURCE="$(call flat_source,fitter_lane,$(2))" FLAT_TOP_SOURCE="$(call flat_source,fitter,$(2))" \
+           FLAT_LANE_NETLIST=$(call flat_netlist,$(LANE_NAME),$(2)) FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP_NAME),$(2)) \
+           FLAT_LANE_SPEF=$(call flat_spef,$(LANE_NAME),$(2)) FLAT_TOP_SPEF=$(call flat_spef,$(TOP_NAME),$(2)) \
+           FLAT_LANE_SOURCE="$(call flat_source,$(LANE_NAME),$(2))" FLAT_TOP_SOURCE="$(call flat_source,$(TOP_NAME),$(2))" \
            FLAT_REPORT=$(REVISION_REPORTS)/flat_timing_$(1)_$(2).txt
 
 .PHONY: flat-timing clock-report
@@ -72,32 +77,46 @@ clock-report: $(FLAT_RECORDS)
 .PHONY: ir-sum
 ir-sum:
 	mkdir -p $(REVISION_REPORTS)
-	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_BUILD)/$(call revision_of,fitter_lane) \
-	    --top $(SIGNOFF_BUILD)/$(call revision_of,fitter) \
-	    --top-flow-log $(FLOW_BUILD)/fitter/logs/ihp-sg13g2/fitter/$(REVISION)/6_report.log --lanes $(LANES) \
+	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_BUILD)/$(call revision_of,$(LANE_NAME)) \
+	    --top $(SIGNOFF_BUILD)/$(call revision_of,$(TOP_NAME)) \
+	    --top-flow-log $(FLOW_BUILD)/$(TOP_NAME)/logs/ihp-sg13g2/$(TOP_NAME)/$(REVISION)/6_report.log --lanes $(LANES) \
 	    --report $(REVISION_REPORTS)/ir_sum.txt
 
 # ===============================================================
 # Layout figures
 # ===============================================================
 # The floorplan is written as DEF here, from the database alone, so that
-# the figures never start a layout
+# the figures never start a layout. The lane's pin script is its own or
+# the one its settings take.
 LAYOUT_DIR    := $(REPORTS)/layout
 LAYOUT_START  ?= 2_floorplan
+LAYOUT_PINS   := $(firstword $(wildcard $(addsuffix /pins.tcl,$(call level_dirs,$(LANE_NAME)))))
 floorplan_def  = $(LAYOUT_DIR)/$(1)_$(LAYOUT_START).def
 
-.PHONY: layout-figures
-layout-figures:
+# Floorplan DEF of each level named
+define floorplan_defs
 	mkdir -p $(LAYOUT_DIR)
-	$(foreach level,fitter_lane fitter,\
+	$(foreach level,$(1),\
 	    (STAGE_ODB=$(call ORFS_RESULTS,$(level))/$(LAYOUT_START).odb STAGE_DEF=$(call floorplan_def,$(level)) \
 	    $(PNR_RUN) flow/common/write_def.tcl > $(call floorplan_def,$(level)).log 2>&1 \
 	    || (tail $(call floorplan_def,$(level)).log; false)) &&) true
+endef
+
+.PHONY: layout-figures layout-figures-lane
+layout-figures:
+	$(call floorplan_defs,$(LANE_NAME) $(TOP_NAME))
 	$(PYTHON) scripts/layout_figures.py \
-	    --lane-start $(call floorplan_def,fitter_lane) --lane-final $(LANE_RESULTS)/6_final.def \
-	    --top-start $(call floorplan_def,fitter) --top-final $(TOP_RESULTS)/6_final.def \
-	    --lef $(PICTURE_LEFS) $(LANE_VIEWS) --lane-pins flow/fitter_lane/pins.tcl \
+	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_RESULTS)/6_final.def \
+	    --top-start $(call floorplan_def,$(TOP_NAME)) --top-final $(TOP_RESULTS)/6_final.def \
+	    --lef $(PICTURE_LEFS) $(LANE_VIEWS) --lane-pins $(LAYOUT_PINS) \
 	    --report $(REPORTS)/layout_figures.txt
+
+# The lane alone, before the top is laid out
+layout-figures-lane:
+	$(call floorplan_defs,$(LANE_NAME))
+	$(PYTHON) scripts/layout_figures.py \
+	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_RESULTS)/6_final.def \
+	    --lef $(PICTURE_LEFS) --lane-pins $(LAYOUT_PINS) --report $(REPORTS)/layout_figures_lane.txt
 
 # ===============================================================
 # Metal-only respin
