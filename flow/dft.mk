@@ -6,6 +6,11 @@ SCAN_SEED   ?= 1
 VERILATOR   ?= verilator
 YOSYS       ?= yosys
 
+# A file of the part's sources, named from the project's root. The
+# derivative's benches are copies that instantiate its own modules.
+part_file = $(patsubst $(PROJECT_ROOT)/%,%,$(PART_SOURCES)/$(1))
+SCAN_TB  := $(call part_file,tb/scan/scan_tb.sv)
+
 # ===============================================================
 # Cell and SRAM models
 # ===============================================================
@@ -25,8 +30,9 @@ $(SCAN_CELLS): $(SCAN_LIB)
 # ===============================================================
 # Shift mode on each level's routed netlist. The top runs with the lane's
 # routed netlist in its lane instances.
-LANE_CHAINS := $(LANE_RESULTS)/scan_chains.txt
-TOP_CHAINS  := $(TOP_RESULTS)/scan_chains.txt
+LANE_CHAINS      := $(LANE_RESULTS)/scan_chains.txt
+TOP_CHAINS       := $(TOP_RESULTS)/scan_chains.txt
+LANE_SCAN_CHAINS := 4
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(FLOW_THREADS) --x-initial unique --x-assign unique \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module scan_tb
@@ -34,9 +40,9 @@ SCAN_RUN_FLAGS  := +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) +seed=$(
 
 # Bench binary of a level: build folder, defines, netlists
 define scan_bench
-$(1)/Vscan_tb: $(SCAN_MODELS) $(3) tb/scan/scan_tb.sv
+$(1)/Vscan_tb: $(SCAN_MODELS) $(3) $(SCAN_TB)
 	rm -rf $(1)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(1) $(2) $(SCAN_MODELS) $(3) tb/scan/scan_tb.sv \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(1) $(2) $(SCAN_MODELS) $(3) $(SCAN_TB) \
 	    > $(1).log 2>&1 || (tail -20 $(1).log; false)
 endef
 
@@ -66,16 +72,18 @@ scan-sim-top: $(SCAN_BUILD)/top/Vscan_tb $(LANE_CHAINS) $(TOP_CHAINS)
 scan-sim-cut: $(SCAN_BUILD)/cut/Vscan_tb $(LANE_CHAINS)
 	$< $(SCAN_RUN_FLAGS) $$($(PYTHON) tb/scan/chains.py lengths --lane $(LANE_CHAINS)) | tee $(SCAN_BUILD)/cut_run.log
 	grep -q "^BENCH FAIL: chain 2 " $(SCAN_BUILD)/cut_run.log
-	grep -qx "BENCH FAIL: 1 of 4 chains" $(SCAN_BUILD)/cut_run.log
+	grep -qx "BENCH FAIL: 1 of $(LANE_SCAN_CHAINS) chains" $(SCAN_BUILD)/cut_run.log
 
 # ===============================================================
 # Spare cells
 # ===============================================================
 # Groups a tile and spare area on each level's placed layout, against the
-# specification's 150 um and 2%. The sliver fraction is the flow's own.
+# specification's 150 um and 2%. The sliver fraction is the flow's own,
+# from the lane's settings or else those they include.
 SPARE_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
-SPARE_FRACTION := $(shell sed -n 's/^export SPARE_MIN_FRACTION *= *//p' flow/fitter_lane/config.mk)
+SPARE_CONFIGS  := $(wildcard $(addsuffix /config.mk,$(call level_dirs,$(LANE_NAME))))
+SPARE_FRACTION := $(shell sed -n 's/^export SPARE_MIN_FRACTION *= *//p' $(SPARE_CONFIGS) | head -1)
 check_spares    = $(PYTHON) scripts/check_spares.py --pitch 150 --ratio 0.02 --min-fraction $(SPARE_FRACTION) \
                   $(foreach lef,$(SPARE_LEFS) $(2),--lef $(lef)) --def $(1)
 

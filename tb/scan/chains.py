@@ -32,7 +32,8 @@ def read_chains(path):
 
 
 def lengths(args):
-    # Lane chains first, four a lane, then the level's own chains
+    # Lane chains first, as many a lane as the lane has, then the level's
+    # own chains
     lane = read_chains(args.lane)
     found = {}
     if args.top is None:
@@ -40,7 +41,7 @@ def lengths(args):
     else:
         for index in range(args.lanes):
             for number, chain in lane.items():
-                found[4 * index + number] = chain["length"]
+                found[len(lane) * index + number] = chain["length"]
         for number, chain in read_chains(args.top).items():
             if number in found:
                 sys.exit("chains.py: chain %d is both a lane's and the top's" % number)
