@@ -56,15 +56,17 @@ solver-bench:
 	$(SIM_RUN) $(SOLVER_BENCH) --top solver_tb --seed 1 --threads 2 | tee $(CHECKS)/solver_bench.log
 	tail -1 $(CHECKS)/solver_bench.log | grep -qx "BENCH PASS"
 
-# Four-state run: no control output unknown after reset
+# Four-state run: no control output unknown after reset. The part's own
+# bench instantiates its top, and its log stays in the part's build.
 SRAM_MODELS := $(foreach sram,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+XCHECKS     := $(patsubst $(PROJECT_ROOT)/%,%,$(PART_BUILD))/checks
 
 .PHONY: xcheck
 xcheck:
-	mkdir -p $(CHECKS)
-	$(SIM_RUN) +define+FUNCTIONAL $(TOP_RTL) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv tb/reset_xcheck_tb.sv \
-	    --top reset_xcheck_tb --seed 1 --threads 2 | tee $(CHECKS)/xcheck.log
-	tail -1 $(CHECKS)/xcheck.log | grep -qx "BENCH PASS"
+	mkdir -p $(XCHECKS)
+	$(SIM_RUN) +define+FUNCTIONAL $(TOP_RTL) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv $(call part_file,tb/reset_xcheck_tb.sv) \
+	    --top reset_xcheck_tb --seed 1 --threads 2 | tee $(XCHECKS)/xcheck.log
+	tail -1 $(XCHECKS)/xcheck.log | grep -qx "BENCH PASS"
 
 # Lock, design files and every bench run of both levels
 .PHONY: bench
