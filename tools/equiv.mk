@@ -7,7 +7,7 @@
 # ===============================================================
 EQUIV_REF     := $(SYNTH_EXE) ref
 EQUIV_SCRIPTS := $(abspath $(TOOLS_DIR))/equiv
-EQUIV_BUILD   ?= $(PROJECT_ROOT)/build/equiv
+EQUIV_BUILD   ?= $(PART_BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL    ?= 1800
 
@@ -21,16 +21,20 @@ EQUIV_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
 # ===============================================================
 # Levels
 # ===============================================================
-equiv_rtl_fitter_lane     = $(LANE_RTL)
-equiv_options_fitter_lane =
-equiv_clocks_fitter_lane  = clk
-equiv_synth_fitter_lane   = $(LANE_SYNTH)
+# The part's lane and top (PART in flow.mk). This file is read before
+# their names are set, so a level's settings are found by its role.
+equiv_role = $(if $(filter $(LANE_NAME),$(1)),lane,top)
+
+equiv_rtl_lane     = $(LANE_RTL)
+equiv_options_lane =
+equiv_clocks_lane  = clk
+equiv_synth_lane   = $(LANE_SYNTH)
 
 # The lane is a black box at the top, compared at its pins
-equiv_rtl_fitter     = $(TOP_RTL)
-equiv_options_fitter = -G LANES=$(LANES) --blackbox fitter_lane
-equiv_clocks_fitter  = clk axil_clk
-equiv_synth_fitter   = $(TOP_SYNTH)
+equiv_rtl_top     = $(TOP_RTL)
+equiv_options_top = -G LANES=$(LANES) --blackbox $(LANE_NAME)
+equiv_clocks_top  = clk axil_clk
+equiv_synth_top   = $(TOP_SYNTH)
 
 # The respin's netlists sit beside the base's, in a flow variant of
 # their own
@@ -44,17 +48,17 @@ equiv_routed = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(EQUIV_VARIANT)/6_fin
 define equiv_reference
 rm -rf $(EQUIV_BUILD)/$(1)/inputs
 mkdir -p $(EQUIV_BUILD)/$(1)/inputs
-$(EQUIV_REF) --top $(1) $(equiv_options_$(1)) $(foreach library,$(EQUIV_LIBS),--lib $(library)) \
+$(EQUIV_REF) --top $(1) $(equiv_options_$(call equiv_role,$(1))) $(foreach library,$(EQUIV_LIBS),--lib $(library)) \
     $(foreach port,$(EQUIV_DROP),--remove-port $(port)) --threads $(EQUIV_THREADS) \
     --findings $(EQUIV_BUILD)/$(1)/inputs/findings.txt -o $(EQUIV_BUILD)/$(1)/inputs/reference.v \
-    $(equiv_rtl_$(1)) > $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || (tail $(EQUIV_BUILD)/$(1)/reference.log; false)
-cp -r $(dir $(equiv_synth_$(1)))stages $(EQUIV_BUILD)/$(1)/inputs/stages
+    $(equiv_rtl_$(call equiv_role,$(1))) > $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || (tail $(EQUIV_BUILD)/$(1)/reference.log; false)
+cp -r $(dir $(equiv_synth_$(call equiv_role,$(1))))stages $(EQUIV_BUILD)/$(1)/inputs/stages
 endef
 
 # Job file of a proof: level, name, further options
 define equiv_job
 $(PYTHON) $(EQUIV_SCRIPTS)/job.py write --top $(1) --reference inputs/reference.v --netlist inputs/$(2).v \
-    $(foreach library,$(EQUIV_LIBS),--lib $(library)) $(foreach clock,$(equiv_clocks_$(1)),--clock $(clock)) \
+    $(foreach library,$(EQUIV_LIBS),--lib $(library)) $(foreach clock,$(equiv_clocks_$(call equiv_role,$(1))),--clock $(clock)) \
     $(foreach input,$(EQUIV_HOLD),--hold $(input)) --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) \
     --name $(2) --output $(EQUIV_BUILD)/$(1)/$(2).yaml $(3)
 rm -f $(EQUIV_BUILD)/$(1)/$(2).json $(EQUIV_BUILD)/$(1)/$(2).log $(EQUIV_BUILD)/$(1)/$(2).out
@@ -93,25 +97,25 @@ equiv-lane: equiv-lane-synth equiv-lane-routed
 equiv-top: equiv-top-synth equiv-top-routed
 
 equiv-lane-reference:
-	$(call equiv_reference,fitter_lane)
+	$(call equiv_reference,$(LANE_NAME))
 
 equiv-top-reference:
-	$(call equiv_reference,fitter)
+	$(call equiv_reference,$(TOP_NAME))
 
 # The stages guide the proof of the synthesized netlist only. Layout
 # renames and resizes cells, and on the routed netlists the stages were
 # seen to cost a minute and decide nothing.
 equiv-lane-synth: equiv-lane-reference
-	$(call equiv_prove,fitter_lane,synth,$(LANE_SYNTH),--hints inputs/stages)
+	$(call equiv_prove,$(LANE_NAME),synth,$(LANE_SYNTH),--hints inputs/stages)
 
 equiv-lane-routed: equiv-lane-reference
-	$(call equiv_prove,fitter_lane,routed,$(call equiv_routed,fitter_lane),)
+	$(call equiv_prove,$(LANE_NAME),routed,$(call equiv_routed,$(LANE_NAME)),)
 
 equiv-top-synth: equiv-top-reference
-	$(call equiv_prove,fitter,synth,$(TOP_SYNTH),--hints inputs/stages)
+	$(call equiv_prove,$(TOP_NAME),synth,$(TOP_SYNTH),--hints inputs/stages)
 
 equiv-top-routed: equiv-top-reference
-	$(call equiv_prove,fitter,routed,$(call equiv_routed,fitter),,$(EQUIV_TOP_TWIN))
+	$(call equiv_prove,$(TOP_NAME),routed,$(call equiv_routed,$(TOP_NAME)),,$(EQUIV_TOP_TWIN))
 
 # ===============================================================
 # Negative proof
@@ -124,18 +128,18 @@ EQUIV_NEGATIVE_INTO   := sg13g2_or2_1
 EQUIV_NEGATIVE_WITHIN := u_accumulator/u_sums/
 
 equiv-negative: equiv-lane-reference
-	test -s $(call equiv_routed,fitter_lane)
-	$(PYTHON) $(EQUIV_SCRIPTS)/drop_ports.py --top fitter_lane $(foreach port,$(EQUIV_DROP),--port $(port)) \
-	    --output $(EQUIV_BUILD)/fitter_lane/inputs/negative.v $(call equiv_routed,fitter_lane)
+	test -s $(call equiv_routed,$(LANE_NAME))
+	$(PYTHON) $(EQUIV_SCRIPTS)/drop_ports.py --top $(LANE_NAME) $(foreach port,$(EQUIV_DROP),--port $(port)) \
+	    --output $(EQUIV_BUILD)/$(LANE_NAME)/inputs/negative.v $(call equiv_routed,$(LANE_NAME))
 	$(PYTHON) $(EQUIV_SCRIPTS)/swap_cell.py --cell $(EQUIV_NEGATIVE_CELL) --into $(EQUIV_NEGATIVE_INTO) \
-	    --within $(EQUIV_NEGATIVE_WITHIN) --output $(EQUIV_BUILD)/fitter_lane/inputs/negative.v \
-	    $(EQUIV_BUILD)/fitter_lane/inputs/negative.v > $(EQUIV_BUILD)/fitter_lane/negative_cell.txt
-	cat $(EQUIV_BUILD)/fitter_lane/negative_cell.txt
-	$(call equiv_job,fitter_lane,negative,)
-	cd $$(readlink -f $(EQUIV_BUILD)/fitter_lane) && $(EQUIV_RUN) negative.yaml > negative.out 2>&1; \
+	    --within $(EQUIV_NEGATIVE_WITHIN) --output $(EQUIV_BUILD)/$(LANE_NAME)/inputs/negative.v \
+	    $(EQUIV_BUILD)/$(LANE_NAME)/inputs/negative.v > $(EQUIV_BUILD)/$(LANE_NAME)/negative_cell.txt
+	cat $(EQUIV_BUILD)/$(LANE_NAME)/negative_cell.txt
+	$(call equiv_job,$(LANE_NAME),negative,)
+	cd $$(readlink -f $(EQUIV_BUILD)/$(LANE_NAME)) && $(EQUIV_RUN) negative.yaml > negative.out 2>&1; \
 	    test $$? -eq 1 || (tail -3 negative.out; false)
-	$(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/fitter_lane/negative.json \
-	    --label "fitter_lane negative" --expect NOT-EQUIVALENT --code 1 --summary $(EQUIV_BUILD)/fitter_lane/negative.txt
+	$(PYTHON) $(EQUIV_SCRIPTS)/job.py verdict --report $(EQUIV_BUILD)/$(LANE_NAME)/negative.json \
+	    --label "$(LANE_NAME) negative" --expect NOT-EQUIVALENT --code 1 --summary $(EQUIV_BUILD)/$(LANE_NAME)/negative.txt
 
 # ===============================================================
 # Respin
