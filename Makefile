@@ -22,7 +22,18 @@ CHECKS  := build/checks
 .PHONY: test
 test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-cross coverage mutants \
       early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing \
-      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest equiv-rename-selftest
+      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest equiv-rename-selftest fitter3-test
+
+# The three-lane derivative: its sources, bench, cross runs, coverage and
+# mutants, then both levels to GDS with the lane's sign-off extraction
+# ahead of the top, and the project's checks of both levels. The top's
+# equivalence proof has no answer yet and is left out here.
+DERIVATIVE_TEST_STEPS := xcheck early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree \
+                         scan-sim equiv-lane equiv-negative flat-timing layout-figures check-lane-master
+
+.PHONY: fitter3-test
+fitter3-test: fitter3-bench fitter3-cross fitter3-coverage fitter3-mutants
+	$(MAKE) PART=fitter3 $(DERIVATIVE_TEST_STEPS)
 
 .PHONY: lock
 lock:
@@ -106,8 +117,14 @@ VIEW_STEPS      := views check-views
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2)
 
-.PHONY: signoff
+.PHONY: signoff signoff-fitter signoff-fitter3
 signoff:
+	@status=0; \
+	$(MAKE) signoff-fitter || status=1; \
+	$(MAKE) signoff-fitter3 || status=1; \
+	exit $$status
+
+signoff-fitter:
 	$(MAKE) flow-lane flow-top
 	@status=0; \
 	$(call signoff_run,fitter_lane,--record) || status=1; \
@@ -122,11 +139,23 @@ signoff:
 	$(foreach step,$(SIGNOFF_STEPS) $(RESPIN_STEPS) check-pin-order,$(MAKE) $(step) || status=1;) \
 	exit $$status
 
-# Release bars on every level of both revisions, from the layouts that
-# make signoff built. Each run keeps its report in a folder of its own.
+# The derivative has one revision. Its top's flow runs the lane's sign-off
+# extraction and writes the lane's timing views before its floorplan.
+signoff-fitter3: fitter3-src
+	$(MAKE) flow-lane flow-top PART=fitter3
+	@status=0; \
+	$(call signoff_run,fitter3_lane,--record) || status=1; \
+	$(MAKE) lane-timing-views REVISION=base PART=fitter3 || status=1; \
+	$(call signoff_run,fitter3,--record) || status=1; \
+	$(foreach step,$(REVISION_STEPS) $(VIEW_STEPS) $(SIGNOFF_STEPS) check-pin-order check-lane-master,\
+	    $(MAKE) $(step) PART=fitter3 || status=1;) \
+	exit $$status
+
+# Release bars on every level of both revisions and of the derivative,
+# from the layouts that make signoff built. Each run keeps its report in a folder of its own.
 .PHONY: release
 release:
 	@status=0; \
-	$(foreach level,fitter_lane fitter fitter_lane_respin fitter_respin,\
+	$(foreach level,fitter_lane fitter fitter_lane_respin fitter_respin fitter3_lane fitter3,\
 	    $(call signoff_run,$(level),--release --out build/signoff/$(level).release) || status=1;) \
 	exit $$status

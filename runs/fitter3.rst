@@ -55,3 +55,52 @@ fitter3      3,727.20 x 1,863.54   6.946      under 7
 The die is 2:1 and 0.054 mm2 (0.8%) under 7 mm2, so the tie cells of the
 tied reset pins stay one per pin, utilization stays at 62% and the
 derivative goes on to layout. The east column comes out 997.44 um wide.
+
+3 Lane fitter3_lane
+===================
+
+The lane was laid out at its derived outline with the two-lane lane's
+settings and scripts (flow/fitter3_lane/config.mk includes them): the same
+unit order from west to east, the histogram write pins on the west edge and
+the rest on the east edge, the six SRAMs on the north and south edges with
+their pins inward and at least 120 um from the east edge, the same grid,
+four scan chains and spare groups of 150 um.
+
+At the first placement the timing at the slow corner, with scan flip-flops,
+clock gates, OCV and uncertainty, read -0.246 ns (3.8% of the period), all
+on multiplier paths inside the accumulator, which the repairs after the
+clock tree closed. The paths named for this lane all had slack at placement
+(make watch-fitter3_lane STAGE=3_place PART=fitter3), so no register was
+added and no port latency moved.
+
+===============  ========  ==========================================
+Path             Slack ns  Worst path
+===============  ========  ==========================================
+response write   +1.284    rst_n to u_response A_MEN
+SRAM read        +0.185    u_hist_0 A_DOUT[3] to its output register
+BIST read-back   +1.343    rst_n to u_control bist_rdata[6]
+histogram input  +2.310    hist_wr_addr[6] to its input register
+histogram write  +0.991    rst_n to u_hist_2 A_MEN
+===============  ========  ==========================================
+
+Global routing ended without overflow. The first full sign-off failed one
+check only: antenna, on a net into u_curve_1's A_BIST_ADDR[3] at a ratio of
+243 (limit 200), which the router's own check had passed. The lane's
+post-route step now repairs antennas once more with a 30% margin
+(ANTENNA_RATIO_MARGIN), which added 155 metal jumpers on 132 nets and one
+diode, and the flow's final slack stayed +0.154 ns. The lane's sign-off of
+the resulting layout (24 minutes at 6 threads, with --record) reads:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 121 s
+    PASS  slack        30 of 30 items passed, 182 s
+    PASS  mutants      2 of 2 items passed, 1226 s
+    PASS  drc          3 of 3 items passed, 1428 s
+    figures: ... die_area_um2=1.5229e+06 core_area_um2=1.4988e+06 cell_area_um2=6.9985e+05
+             power_mw=55.09 setup_slack_ns=0.12013 hold_slack_ns=0.083934
+    SIGNOFF PASS fitter3_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lane's timing views of each corner are then written from the lane's own
+sign-off parasitics of that corner (make lane-timing-views PART=fitter3), and
+the top's flow reads them from its first placement.

@@ -52,3 +52,17 @@ export SOLVER_REGION_DENSITY = 0.6
 # axil_clk match, before the repair
 export CLOCK_MATCH_TCL = $(PROJECT_ROOT)/flow/fitter3/lane_clock_match.tcl
 export LANE_CLOCK_LAG  = 0.45
+
+# ===============================================================
+# Placement
+# ===============================================================
+# rst_n's own trunk up the lanes' east edges, and the lanes' scan input
+# buffers beside their pins
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/fitter3/post_global_place.tcl
+
+# ===============================================================
+# Route
+# ===============================================================
+# As at the lane, antennas are repaired with a margin after the routed
+# timing repair
+export ANTENNA_RATIO_MARGIN = 10
