@@ -228,6 +228,44 @@ def check_high_pivot(case):
         raise RuntimeError("high_pivot case: first pivot %08x, %d accepted" % (pivot, result.accepted))
 
 
+def product_units(a, b, c):
+    """Exact multiply-add sum in units of the last place of its 48-bit product."""
+    unit = Fraction(2) ** (((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - 300)
+    return abs(model.fp32_value(a) * model.fp32_value(b) + model.fp32_value(c)) / unit
+
+
+def deep_cancellations(request, config):
+    """Sums of one solve from 2^17 to 2^19 units of their product's last place, bits 15 and 16 clear."""
+    sums = []
+    fma = model.fp32_fma
+
+    def observed(a, b, c):
+        operands = (a, b, c)
+        if all(model.fp32_is_finite(x) for x in operands) and not (model.fp32_is_zero(a) or model.fp32_is_zero(b)):
+            units = math.floor(product_units(a, b, c))
+            if 1 << 17 <= units < 1 << 19 and (units >> 15) & 3 == 0:
+                sums.append(units)
+        return fma(a, b, c)
+
+    # Every product of the solve passes through model.fp32_fma.
+    model.fp32_fma = observed
+    try:
+        model.solve(request.words, request.accepted, request.exponent, config)
+    finally:
+        model.fp32_fma = fma
+    return sums
+
+
+def check_cancellation(case):
+    """The cancellation case is of use only while a solve after the first cancels to 2^17 to 2^19 units."""
+    found = [(number, units) for number, request in enumerate(case.results[0].requests[1:], 2)
+             for units in deep_cancellations(request, case.config)]
+    histograms = {tuple(histogram) for histogram, _ in model.split_pixels(case.beats)[0]}
+    if not found or len(histograms) != 1:
+        raise RuntimeError("cancellation case: %d histograms, sums %s" % (len(histograms), found))
+    return found
+
+
 def clamp_edge_histogram(histogram, config, offset):
     """Counts that put the first trial's residual offset above -2^23 wherever a count can."""
     seeds = config.seeds()
@@ -287,6 +325,21 @@ def singular_case():
         config, truth, histogram = singular_draw(rng)
     case = Case("singular", config)
     case.add_pixel(histogram, truth, "forward substitution cancels")
+    return case
+
+
+def cancellation_case():
+    # Draw 305 of the singular generator has a multiply-add in its seventh
+    # solve whose sum lies in bit 17 of the magnitude, with bits 15 and 16
+    # clear. The pixel is sent four times, because only back-to-back pixels
+    # overlap their solves, and only then does core 1 of the three-lane
+    # derivative serve any of them.
+    rng = random.Random(5000)
+    for _ in range(305):
+        config, truth, histogram = singular_draw(rng)
+    case = Case("cancellation", config)
+    for _ in range(4):
+        case.add_pixel(histogram, truth, "solve 7 cancels to 2^17 units")
     return case
 
 
@@ -605,7 +658,8 @@ def main():
     arguments = parser.parse_args()
 
     cases = [workload_case(), numeric_case(), framing_case(), clamp_case(), small_case(), extreme_case(),
-             singular_case(), large_floor_case(), infinite_floor_case(), high_pivot_case()]
+             singular_case(), large_floor_case(), infinite_floor_case(), high_pivot_case(),
+             cancellation_case()]
     files = {}
     for case in cases:
         case.run()
@@ -613,6 +667,8 @@ def main():
             check_clamp_plan(case)
         if case.name == "high_pivot":
             check_high_pivot(case)
+        if case.name == "cancellation":
+            cancelled = check_cancellation(case)
         for name, text in case_files(case).items():
             files[os.path.join(case.name, name)] = text
     requests = solver_cases(cases[:5])
@@ -627,6 +683,10 @@ def main():
     print_numeric(cases[7])
     print_numeric(cases[8])
     print_numeric(cases[9])
+    print_numeric(cases[10])
+    for number, units in cancelled:
+        print("cancellation: solve %d has a multiply-add sum of %d units of its product's last place"
+              % (number, units))
     print_solver(requests)
     print()
 

@@ -2336,8 +2336,8 @@ module fitter_tb;
     end
   end
 
-  // Single pixels of the extreme run, each with its own configuration
-  string further_cases [0:3] = '{"singular", "large_floor", "infinite_floor", "high_pivot"};
+  // Further cases of the extreme run, each with its own configuration
+  string further_cases [0:4] = '{"singular", "large_floor", "infinite_floor", "high_pivot", "cancellation"};
 
   initial begin : run_cases
     wait (test_running);
