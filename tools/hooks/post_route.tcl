@@ -5,10 +5,16 @@
 # that drive long wires into the SRAMs, so timing is repaired once more
 # on extracted parasitics, and routed again, before fill.
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+
+# A level's capacitance margin holds in the routed repair too, where set
+set design_args {}
+if {[info exists ::env(CAP_MARGIN)]} {
+    set design_args [list -design_args [list -cap_margin $::env(CAP_MARGIN)]]
+}
 repair_routed_timing -rounds 3 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -setup_margin $setup_margin \
-    -hold_margin 0.02
+    -hold_margin 0.02 {*}$design_args
 
 # Sign-off's antenna check read a net into an SRAM's BIST address pin at a
 # ratio of 243 where the router's own check read none over 200. Where
