@@ -34,9 +34,17 @@ PART_SOURCES := $(PART_SOURCES_$(PART))
 PART_BUILD   := $(PART_BUILD_$(PART))
 FLOW_BUILD   ?= $(PART_BUILD)/flow
 
-# Both parts take the same constraints
+# Both parts take the same constraints. The derivative's top adds
+# margins of its own to the flow's copy.
 LANE_FLOW_SDC := constraints/fitter_lane_flow.sdc
-TOP_FLOW_SDC  := constraints/fitter_flow.sdc
+TOP_FLOW_SDC_fitter  := constraints/fitter_flow.sdc
+TOP_FLOW_SDC_fitter3 := $(FLOW_BUILD)/fitter3_flow.sdc
+TOP_FLOW_SDC  := $(TOP_FLOW_SDC_$(PART))
+
+$(TOP_FLOW_SDC_fitter3): constraints/fitter_flow.sdc constraints/fitter3_flow_margins.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 flow_sdc       = $(if $(filter $(LANE_NAME),$(1)),$(LANE_FLOW_SDC),$(TOP_FLOW_SDC))
 signoff_sdc    = $(if $(filter $(LANE_NAME),$(1)),constraints/fitter_lane.sdc,constraints/fitter.sdc)
 
@@ -310,11 +318,11 @@ check-route: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
 # The top's lane scripts with a lane master name that matches no
 # instance: the stock flow's floorplan must stop in the macro placement,
-# and each other script, sourced on the database of the stage where the
-# flow runs it, must stop with its message
+# and each other script, the level's own where it has one, sourced on the
+# database that the flow hands to its step, must stop with its message
 LANE_MASTER_CHECK := $(FLOW_BUILD)/lane_master_check
 LANE_MASTER_WRONG := no_such_lane
-lane_master_stages := macros.tcl:2_1_floorplan regions.tcl:2_2_floorplan_macro pdn.tcl:2_3_floorplan_tapcell \
+lane_master_stages := macros.tcl:2_1_floorplan regions.tcl:2_1_floorplan pdn.tcl:2_3_floorplan_tapcell \
                       lane_straps.tcl:2_4_floorplan_pdn reset_trunk.tcl:3_2_place_iop lane_antennas.tcl:5_1_grt
 LANE_MASTER_MESSAGE := no instance of the lane master $(LANE_MASTER_WRONG)\|no rst_n pin on an instance of the lane master $(LANE_MASTER_WRONG)
 
@@ -331,7 +339,7 @@ check-lane-master: $(TOP_RESULTS)/5_1_grt.odb
 	$(foreach entry,$(lane_master_stages),\
 	    ! env $$(sed -n 's/^export \(TOP_[A-Z_]*COLUMN\|TOP_[A-Z_]*CHANNEL\) *= *\([0-9.]*\)$$/\1=\2/p' $(OUTLINE)) \
 	        LANE_MASTER=$(LANE_MASTER_WRONG) CHECK_ODB=$(TOP_RESULTS)/$(lastword $(subst :, ,$(entry))).odb \
-	        CHECK_SCRIPT=$(abspath flow/fitter/$(firstword $(subst :, ,$(entry)))) \
+	        CHECK_SCRIPT=$(abspath $(firstword $(wildcard $(addsuffix /$(firstword $(subst :, ,$(entry))),$(call level_dirs,$(TOP_NAME)))))) \
 	        $(PNR_RUN) flow/common/source_check.tcl > $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log 2>&1 && \
 	    grep "^source_check:" $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log | grep "$(LANE_MASTER_MESSAGE)" &&) true
 

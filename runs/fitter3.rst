@@ -104,3 +104,111 @@ the resulting layout (24 minutes at 6 threads, with --record) reads:
 The lane's timing views of each corner are then written from the lane's own
 sign-off parasitics of that corner (make lane-timing-views PART=fitter3), and
 the top's flow reads them from its first placement.
+
+4 Top fitter3
+=============
+
+4.1 Floorplan
+-------------
+
+The three lanes stand north to south with the 30.24 um channels between
+them, the 60 um ingest column on the west and the east column of 997.44 um.
+The two-lane top's scripts lay it out with the lane's master name from one
+setting (LANE_MASTER), and two scripts of the derivative's own add what the
+third lane needs: the solver with its dispatch in a region at mid-height
+against the lanes (60% of the east column's width, sized at 60% density
+over its cells), and rst_n at the west end of the south edge's east column
+(flow/fitter3/). Control and BIST access stay in the north-east corner
+under their pins, and the result output is left to the placer, which puts
+it against the east edge by its pins.
+
+make check-lane-master PART=fitter3 runs the stock flow's floorplan with the
+lane master named no_such_lane, and sources each of the other lane scripts
+with that name on the database that the flow hands to its step. Every one
+stops with its message:
+
+::
+
+    Error: macro_place.tcl, 6 macros: no instance of the lane master no_such_lane
+    source_check: macros.tcl stopped: macros: no instance of the lane master no_such_lane
+    source_check: regions.tcl stopped: regions: no instance of the lane master no_such_lane
+    source_check: pdn.tcl stopped: pdn: no instance of the lane master no_such_lane
+    source_check: lane_straps.tcl stopped: lane_straps: no instance of the lane master no_such_lane
+    source_check: reset_trunk.tcl stopped: reset_trunk: no rst_n pin on an instance of the lane master no_such_lane
+    source_check: lane_antennas.tcl stopped: lane_antennas: no instance of the lane master no_such_lane
+
+The top's flow reads the lane's timing views of each corner from the lane's
+own sign-off parasitics from its first placement (flow/fitter3/config.mk),
+and stops by name when one is missing. The build makes them first, through
+the lane's sign-off extraction.
+
+4.2 Layouts Tried
+-----------------
+
+The table gives the runs of the top in order, each with the flow's final
+figures at nominal RC and, where it was run, sign-off's setup slack at the
+slow corner (``signoff run signoff/fitter3.toml --only slack``). The slack of
+rst_n into the northern lane comes from make watch-fitter3 on the routed
+database at nominal RC.
+
+===  ===============================================  ==========  ==========  =========
+Run  Change                                           Flow setup  rst_n into  Sign-off
+                                                                  lane 0      setup
+===  ===============================================  ==========  ==========  =========
+1    solver cores in a region, dispatch left free     placed -7.2 --          --
+2    the solver's dispatch joins the region           -0.015      +0.013      --
+3    rst_n at the west end of its edge                -0.183      -0.199      --
+4    lanes' clock pins delayed to the top's           +0.018      +0.010      -0.235
+     registers
+5    the same, lanes 0.25 ns later                    +0.118      +0.177      -0.102
+6    the same, lanes 0.45 ns later                    +0.103      +0.297      +0.005
+7    lanes' scan input buffers beside their pins      -0.096      +0.321      --
+8    rst_n's trunk of buffers apart from the top's    +0.083      +0.171      -0.008
+     reset tree
+9    the trunk as inverter pairs evenly spaced        +0.313      +0.501      +0.158
+10   lanes 0.5 ns later; 20% capacitance margin;      +0.197      --          +0.079
+     result outputs' hold with 0.2 ns in hand
+===  ===============================================  ==========  ==========  =========
+
+In run 1 the dispatch logic of the two cores, left outside the cores'
+region, was spread over the east column, and core 1's paths through it
+placed at -7.2 ns. Runs 2 to 6 show what the plan warned of: rst_n enters
+every lane unregistered with 40% of the period spent outside the block, and
+the northern lane's pin lies about 1.7 mm above the port. The top's clock
+tree also reached the top's own registers up to 0.4 ns after the lanes'
+latest sinks, and sign-off's slow corner, with the largest wire resistance
+and the derates over the top's longer tree, read this path about 0.25 ns
+worse than the flow did. In run 7 the repairs took rst_n into the southern
+lane through 17 inverters of the top's own reset tree (-0.046 ns there), so
+the lanes' reset was taken out of the repairs' hands in runs 8 and 9.
+
+In the layout kept (run 10) the port drives two cells: a buffer for the top's
+own reset loads, which the repairs buffer freely, and a trunk of six
+sg13g2_inv_16 spaced evenly from the port to the northern lane's pin, whose
+second, fourth and sixth inverters drive the lanes' pins. The trunk's nets
+and cells are kept from the repairs. Each lane's clock pin is delayed by
+five or six sg13g2_buf_8 until the lane's latest sink, by its slow view, is
+0.45 ns after the mean of the top's registers at the flow's estimate; the
+largest lane-to-top path, the BIST read-back, keeps its slack. The lanes'
+scan input buffers stand beside their pins, since from the lanes' edge the
+wire from the pin to the buffer broke the antenna rule at global routing.
+
+At the first placement of run 10 the slow corner read -1.362 ns on the
+ingest's reset, whose loads hang unbuffered from the port's buffer until
+the repairs after the tree, and -0.484 ns register to register; rst_n into
+the lanes read +1.024, +1.227 and +1.460 ns (lanes 0, 1 and 2). After the
+tree the slow corner read +0.142 ns and at global routing +0.142 ns. Global
+routing left 332 congested edges of its 1,667,255 tracks, 0.4% of the die
+above 100% (the released two-lane top left 288), and detailed routing ended
+with no violation.
+
+Run 10 keeps run 9's floorplan and trunk. The lanes lag by 0.5 ns, every
+repair keeps 20% of the capacitance limit in hand (CAP_MARGIN, in the routed
+repair too), since sign-off read two of lane 1's BIST read-back outputs at
+310 fF against the lane view's 300 fF in run 9, and the flow keeps 0.2 ns of
+hold in hand on the result outputs (constraints/fitter3_flow_margins.sdc),
+since flat timing of run 9 read them 0.091 ns short of hold at the fast
+corner. Two further runs kept 0.2 ns in hand on every port of clk; in both
+the antenna repair after routing, with margins of 10% and 15%, left one net
+into a lane that it could not repair, and the router's check stopped the
+flow, so run 10 stands.

@@ -17,6 +17,9 @@ LANE_GDS   := $(FLOW_BUILD)/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_
 # ===============================================================
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter3/synth/fitter3.v
 
+# The flow's constraints with the margins of constraints/fitter3_flow_margins.sdc
+export SDC_FILE            = $(FLOW_BUILD)/fitter3_flow.sdc
+
 # No released layout constrains this top, so it optimizes from its first
 # placement against the lane's timing views of each corner, written from
 # the lane's own sign-off parasitics of that corner (make
@@ -51,7 +54,7 @@ export SOLVER_REGION_DENSITY = 0.6
 # The lanes' clock pins are delayed to the top's registers after the
 # axil_clk match, before the repair
 export CLOCK_MATCH_TCL = $(PROJECT_ROOT)/flow/fitter3/lane_clock_match.tcl
-export LANE_CLOCK_LAG  = 0.45
+export LANE_CLOCK_LAG  = 0.5
 
 # ===============================================================
 # Placement
@@ -59,6 +62,11 @@ export LANE_CLOCK_LAG  = 0.45
 # rst_n's own trunk up the lanes' east edges, and the lanes' scan input
 # buffers beside their pins
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/fitter3/post_global_place.tcl
+
+# The lanes' BIST read-back outputs drive 1.5 mm and more to the north-east
+# corner. Sign-off's largest wire capacitance read two of them at 310 fF
+# against the lane view's 300 fF, so every repair keeps 20% in hand.
+export CAP_MARGIN = 20
 
 # ===============================================================
 # Route
