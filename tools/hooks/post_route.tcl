@@ -19,11 +19,17 @@ repair_routed_timing -rounds 3 \
 # Sign-off's antenna check read a net into an SRAM's BIST address pin at a
 # ratio of 243 where the router's own check read none over 200. Where
 # ANTENNA_RATIO_MARGIN is set, antennas are repaired once more below the
-# ratios by that margin, in percent, and the repaired nets routed again.
+# ratios by that margin, in percent, and the repaired nets routed again,
+# as the flow's own loop does, until the router's check passes.
 if {[info exists ::env(ANTENNA_RATIO_MARGIN)]} {
+    set rounds 0
     repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     detailed_route {*}$::all_args
-    if {[check_antennas]} {
-        error "post_route: antenna violations remain after the repair with margin"
+    while {[check_antennas]} {
+        if {[incr rounds] == 3} {
+            error "post_route: antenna violations remain after three repairs with margin"
+        }
+        repair_antennas
+        detailed_route {*}$::all_args
     }
 }
