@@ -36,6 +36,23 @@ equiv_options_top = -G LANES=$(LANES) --blackbox $(LANE_NAME)
 equiv_clocks_top  = clk axil_clk
 equiv_synth_top   = $(TOP_SYNTH)
 
+# At three lanes the top's RTL reads past the end of arrays of three,
+# six and twelve entries, where the reference holds x. After a reset
+# these reads stay in range or are masked, but under golden_x free no
+# relation covers a power-up with an index past the end, so an x of the
+# top's reference may take any value.
+EQUIV_GOLDEN_X_fitter3 := dont_care
+equiv_x_options = $(if $(EQUIV_GOLDEN_X_$(1)),--golden-x $(EQUIV_GOLDEN_X_$(1)) --findings $(EQUIV_BUILD)/$(1)/inputs/findings.txt)
+
+# Without the stages no relation was found at the derivative's top, and
+# the stages do not lead to a routed netlist. The routed top of a part
+# named here is proved against the synthesized top, after the proof of
+# that netlist against the RTL, and so against the RTL in two steps.
+# PART is read in a prerequisite before flow.mk gives its default, which
+# is not named here.
+EQUIV_CHAINED_PARTS := fitter3
+equiv_chained = $(filter $(PART),$(EQUIV_CHAINED_PARTS))
+
 # The respin's netlists sit beside the base's, in a flow variant of
 # their own
 EQUIV_VARIANT ?= base
@@ -106,16 +123,16 @@ equiv-top-reference:
 # renames and resizes cells, and on the routed netlists the stages were
 # seen to cost a minute and decide nothing.
 equiv-lane-synth: equiv-lane-reference
-	$(call equiv_prove,$(LANE_NAME),synth,$(LANE_SYNTH),--hints inputs/stages)
+	$(call equiv_prove,$(LANE_NAME),synth,$(LANE_SYNTH),$(strip --hints inputs/stages $(call equiv_x_options,$(LANE_NAME))))
 
 equiv-lane-routed: equiv-lane-reference
-	$(call equiv_prove,$(LANE_NAME),routed,$(call equiv_routed,$(LANE_NAME)),)
+	$(call equiv_prove,$(LANE_NAME),routed,$(call equiv_routed,$(LANE_NAME)),$(call equiv_x_options,$(LANE_NAME)))
 
 equiv-top-synth: equiv-top-reference
-	$(call equiv_prove,$(TOP_NAME),synth,$(TOP_SYNTH),--hints inputs/stages)
+	$(call equiv_prove,$(TOP_NAME),synth,$(TOP_SYNTH),$(strip --hints inputs/stages $(call equiv_x_options,$(TOP_NAME))))
 
-equiv-top-routed: equiv-top-reference
-	$(call equiv_prove,$(TOP_NAME),routed,$(call equiv_routed,$(TOP_NAME)),,$(EQUIV_TOP_TWIN))
+equiv-top-routed: equiv-top-reference $(if $(equiv_chained),equiv-top-synth)
+	$(call equiv_prove,$(TOP_NAME),routed,$(call equiv_routed,$(TOP_NAME)),$(if $(equiv_chained),--golden-netlist inputs/synth.v,$(call equiv_x_options,$(TOP_NAME))),$(EQUIV_TOP_TWIN))
 
 # ===============================================================
 # Negative proof

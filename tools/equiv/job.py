@@ -16,18 +16,42 @@ def listed(values):
     return "[" + ", ".join(quoted(value) for value in values) + "]"
 
 
+def reads_past_end(findings):
+    try:
+        lines = open(findings).read().splitlines()
+    except OSError as error:
+        sys.exit(f"job: no findings ({error})")
+    return [line for line in lines if line.startswith("warning ") and "can pass the end" in line]
+
+
 def write(arguments):
+    # dont_care is kept for a reference whose RTL reads past the end of an
+    # array, as its findings show
+    if arguments.golden_x == "dont_care":
+        if arguments.golden_netlist:
+            sys.exit("job: a netlist as golden holds no x")
+        if not arguments.findings:
+            sys.exit("job: golden_x dont_care needs the findings of the reference")
+        if not reads_past_end(arguments.findings):
+            sys.exit(f"job: {arguments.findings} lists no read past the end, so golden_x stays free")
+
+    # A netlist as golden is read as cells, and only the boxes come from
+    # the reference.
     boxes = arguments.reference + ".boxes"
+    golden = arguments.golden_netlist or arguments.reference
     lines = [
         "input_paths:",
-        f"  - {listed([arguments.reference, boxes])}",
+        f"  - {listed([golden, boxes])}",
         f"  - {listed([arguments.netlist, boxes])}",
         f"verilog_design1_top: {quoted(arguments.top)}",
         f"verilog_design2_top: {quoted(arguments.top)}",
         f"liberty_files: {listed(os.path.realpath(library) for library in arguments.lib)}",
         "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+        f"golden_x: {arguments.golden_x}",
+    ]
+    if not arguments.golden_netlist:
+        lines.append("coarse_cells: true")
+    lines += [
         f"clock: {listed(arguments.clock)}",
         "constants: {" + ", ".join(f"{name}: 0" for name in arguments.hold) + "}",
     ]
@@ -88,6 +112,9 @@ def main():
     job.add_argument("--clock", action="append", required=True)
     job.add_argument("--hold", action="append", default=[], help="input held at 0")
     job.add_argument("--hints", help="folder of synthesis stages")
+    job.add_argument("--golden-netlist", help="netlist in place of the reference as golden, relative to the working folder")
+    job.add_argument("--golden-x", choices=["free", "dont_care"], default="free", help="reading of an x of the reference")
+    job.add_argument("--findings", help="findings of the reference, needed for dont_care")
     job.add_argument("--wall", type=int, required=True, help="time budget in seconds")
     job.add_argument("--threads", type=int, required=True)
     job.add_argument("--name", required=True, help="stem of the report and log")
