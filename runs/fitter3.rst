@@ -212,3 +212,7 @@ corner. Two further runs kept 0.2 ns in hand on every port of clk; in both
 the antenna repair after routing, with margins of 10% and 15%, left one net
 into a lane that it could not repair, and the router's check stopped the
 flow, so run 10 stands.
+A further run that also kept 0.2 ns in hand on res_tready's setup and the
+BIST read-back outputs' hold, for the flat misses of run 10 (section 4.3),
+built a clock tree whose axil_clk led clk by 1.958 ns, which the axil_clk
+match could not close within its 20 buffers, so that run stopped too.

@@ -47,14 +47,48 @@ the same routed DEFs, release 1.1 changes the following:
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
 
-A three-lane derivative, fitter3 with its lane macro fitter3_lane, is being
-added beside the two-lane part (one pixel per 2,800 cycles, 18 SRAMs, its own
-outline under 7 mm2). Its sources are generated from the frozen sources with
-change 2's patch at LANES = 3 (`make fitter3-src`), and its bench passes all
-12 runs, reading 2,800 cycles a pixel. Its trial synthesis and outlines are
-recorded in runs/fitter3.rst: the die at 62% is 3,727.20 x 1,863.54 um
-(6.946 mm2). Its layout and sign-off are in progress and not part of any
-release yet; the two-lane part is unchanged by it.
+Since release 1.1 the workload's throughput figure is taken over whole
+periods in steady state (runs/throughput.rst), and all four two-lane
+configurations were signed off again with `--record`. They read 4,200
+cycles a pixel at two lanes, the schedule's rate, where the old window read
+3,910. The bench gained longer backpressure and release runs and a case that
+reaches the second solver core's rare cancellation (runs/mutants.rst,
+sections 12 to 14). The two-lane layouts are unchanged: the refactored flow
+rebuilt both levels with byte-identical routed DEFs and netlists.
+
+## Three-lane derivative
+
+fitter3 is the same function at three lanes, one pixel per 2,800 cycles,
+with 18 SRAMs and its own outline. Its lane macro is fitter3_lane. Its
+sources are made from the frozen sources with change 2 (the clamp flag in
+bit 62) at LANES = 3 by `make fitter3-src`, and it keeps the base's weight
+floor of one count. Every make target of the flow and of the project's
+checks takes PART=fitter3 and then works under build/fitter3/. The
+derivative has no respin and is not part of release 1.1; release 1.2, which
+is to cover both parts from one clean run, has not been made yet.
+
+![three-lane top: three lanes stacked north to south, the east column with the solver at mid-height](runs/pictures/fitter3_routed.png)
+
+The table below gives the derivative's targets with the figures measured at
+commit a1f3607 (runs/fitter3.rst for the layouts and their runs).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat -0.018 ns, open | lane sign-off; top `--only slack`; flat-timing |
+| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.009 ns; flat -0.004 ns, open | as above |
+| Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
+| Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
+| Memories | 18 SRAMs | 18 (six a lane) | design |
+| Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
+| Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,994 at the top | trial synthesis |
+| Routing and DRC | 0 markers | 0 router violations at both levels; lane DRC 0 markers | check-route; lane sign-off |
+| Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | fitter3-coverage |
+| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 (24 of 30 by the design file's bench alone, which a release counts); lane 26 of 30 and 17 of 20 | runs/mutants.rst, sections 12 to 14 |
+| Scan | 17 chains | all 17 shift in simulation | scan-sim |
+
+The lane is signed off (SIGNOFF PASS for signoff/fitter3_lane.toml, at the
+commit of runs/fitter3.rst, section 3). The top's full sign-off and the
+lane's run again with `--record` are recorded in runs/fitter3.rst once made.
 
 ## Targets
 
@@ -106,6 +140,16 @@ committed) and the pin order file; the release runs of release 1.1.
 
 Open, each listed in signoff/pending or below with its figure:
 
+- Three-lane derivative: flat timing across both levels misses setup by
+  0.018 ns (res_tready into the result output) and hold by 0.004 ns (BIST
+  read-back outputs). The lanes' clock lags the top's registers by design,
+  to give rst_n into the northern lane its time, and timed flat the port
+  budgets' reference, the clock's mean arrival over every register, moves
+  about 0.2 ns later than at the top alone, where both pass.
+- Three-lane derivative: release 1.2 (one clean `make signoff` and `make
+  release` over both parts) has not been made, and the hand-off views and
+  pin order file of fitter3 are not yet built and recorded.
+
 - Release mutant bar at the top: a release counts only the design.json
   bench, which catches 25 of 30 (bar 26). One survivor, mutant 28 (test_mode
   stuck at 0 in lane 1's clock gate test enable), is of the kind that the
@@ -140,6 +184,13 @@ Limits of what was run:
 - The reading of mutant 28 rests on the sign-off run's reports and logs
   (runs/mutants.rst, section 11), since the command's own analysis is not
   reviewed here.
+- The three-lane top's RTL reads past the end of arrays of 3, 6 and 12
+  entries, where the RTL gives x, so its equivalence proof lets such an x
+  take any value; it covers every power-up state, but an x that the RTL
+  would give in operation is caught only by the four-state reset run. That
+  these reads stay in range or masked after reset is read from the source,
+  not proved. The routed top is proved against the synthesized top, which
+  is proved against the RTL (tools/README.rst).
 - The specification's 24 SRAMs assume four lanes; at the chosen two lanes
   the block holds 12 (see above).
 
@@ -158,10 +209,14 @@ routing checks, the spare-cell and scan-enable checks, the scan shift
 simulation, the equivalence proofs, flat timing, the layout figures, both
 change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
-proof reads. A CI run of a fresh clone of commit 70ae44b with an empty HOME
+proof reads. It then does the same for the three-lane derivative (make
+fitter3-test): its sources, bench, cross runs, coverage and mutants, both
+levels to GDS with the lane's sign-off extraction ahead of the top, and the
+checks of both levels, with the lane master check of the top's scripts. A CI run of a fresh clone of commit 70ae44b with an empty HOME
 passed in 27 minutes, beside the release runs.
 
-`make signoff` builds both levels, signs off the lane, writes the lane's
+`make signoff` runs `make signoff-fitter` and `make signoff-fitter3`, one
+part after the other; either can run alone. `make signoff-fitter` builds both levels, signs off the lane, writes the lane's
 timing views from its sign-off parasitics of each corner and signs off the
 top, makes the respin of both levels from the routed base and signs it off
 in the same way, and runs the project's own measurements
@@ -170,7 +225,10 @@ hand-off views of both revisions, the layout figures, the routing, spare and
 scan checks, the scan shift simulation, the four-state reset check, the
 equivalence proofs of both revisions, the spare gate count with its
 self-test and the XOR below Metal1 of both levels. `make release` then
-applies the release bars to all four sign-off configurations.
+applies the release bars to all six sign-off configurations.
+`make signoff-fitter3` builds the derivative's levels, signs off the lane,
+writes its timing views and signs off the top, and runs the same project
+checks and views at PART=fitter3.
 
 `make views` builds the hand-off views of one revision (REVISION=base or
 respin) under build/views/: the merged GDS, the abstract LEF with antenna
@@ -198,6 +256,7 @@ equivalence tools, which tools/README.rst lists with their versions.
 | constraints/ | SDC by level and mode |
 | flow/ | layout flow configuration and scripts of both levels, respin change scripts, view scripts |
 | eco/ | the respin's two changes as patches to the frozen sources |
+| derivative/ | the three-lane derivative's sources, bench, coverage, mutant and cross-run targets |
 | tools/ | everything that names a particular tool |
 | signoff/ | sign-off configurations of both revisions, the specification's limits, open items |
 | scripts/ | the project's own checks |
