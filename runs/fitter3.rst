@@ -216,3 +216,52 @@ A further run that also kept 0.2 ns in hand on res_tready's setup and the
 BIST read-back outputs' hold, for the flat misses of run 10 (section 4.3),
 built a clock tree whose axil_clk led clk by 1.958 ns, which the axil_clk
 match could not close within its 20 buffers, so that run stopped too.
+
+4.3 Sign-off and the Project's Checks
+-------------------------------------
+
+The top of run 10 was signed off in full with ``--record`` (18 minutes at 8
+threads), with the lock judged and the lane's own sign-off report beside it:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    PASS  levels       1 of 1 items passed
+    PASS  goals        6 of 6 items passed
+    figures: ... die_area_um2=6.9458e+06 cell_area_um2=1.174e+06 power_mw=217.23
+             setup_slack_ns=0.079281 hold_slack_ns=0.008767
+    SIGNOFF PASS fitter3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks at PART=fitter3 on the same layouts:
+
+==================  ==========================================================
+Check               Result
+==================  ==========================================================
+check-lane-master   every lane script stops on a master name that matches
+                    no instance (section 4.1)
+layout-figures      lane 61.9% at the start, die 2.0001:1 and 6.946 mm2, the
+                    top's own cells 51.8% beside the lanes; PASS
+clock-report        clk at the slow corner: the top's registers 2.369 to
+                    3.088 ns (mean 2.563), each lane's registers 0.109 ns
+                    apart (mean 3.119 in lanes 0 and 1, 2.952 in lane 2),
+                    their SRAMs 1.0 ns before them
+views, check-views  merged GDS, abstract with antenna data, Liberty at three
+                    corners, netlists, SPEF per corner and SDC by mode,
+                    read back; PASS
+pin-order           393 pins into doc/fitter3_pin_order.csv
+flat-timing         FAIL, setup -0.018 ns at slow (res_tready into the
+                    result output), hold -0.004 ns at fast (two BIST
+                    read-back outputs); the shift mode at slow passes
+==================  ==========================================================
+
+Flat timing times both levels from their sign-off extractions with the
+top's constraints, whose port budgets count from the clock's mean arrival
+over every register. The lanes lag the top's registers by design, so that
+mean lies about 0.2 ns later across both levels than over the top's
+registers alone, which is where the top's sign-off takes it. The result
+outputs were given 0.2 ns of hold in hand for this in run 10, and the two
+further runs that gave every port of clk the same margin failed (section
+4.2). The misses of flat timing therefore stay open.

@@ -16,6 +16,23 @@ fitter,setup_slack_ns,0.232248
 fitter,synth_cells,30645
 fitter,timed_endpoints,31054
 fitter,wire_length_um,2.44165e+06
+fitter3,bench_cycles,122534
+fitter3,bench_lanes,3
+fitter3,bench_latency_cycles,18500
+fitter3,bench_pixel_cycles,2800
+fitter3,cell_area_um2,1.17404e+06
+fitter3,core_area_um2,6.70341e+06
+fitter3,die_area_um2,6.94579e+06
+fitter3,excepted_endpoints,0
+fitter3,exceptions,4
+fitter3,hold_slack_ns,0.008767
+fitter3,lane_cycles_per_pixel,8400
+fitter3,period_ns,6.451
+fitter3,power_mw,217.233
+fitter3,setup_slack_ns,0.079281
+fitter3,synth_cells,47994
+fitter3,timed_endpoints,45570
+fitter3,wire_length_um,4.14053e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
