@@ -74,21 +74,24 @@ commit a1f3607 (runs/fitter3.rst for the layouts and their runs).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat -0.018 ns, open | lane sign-off; top `--only slack`; flat-timing |
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat -0.018 ns, open | sign-off of each level; flat-timing |
 | Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.009 ns; flat -0.004 ns, open | as above |
 | Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
 | Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | Memories | 18 SRAMs | 18 (six a lane) | design |
 | Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
 | Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,994 at the top | trial synthesis |
-| Routing and DRC | 0 markers | 0 router violations at both levels; lane DRC 0 markers | check-route; lane sign-off |
+| Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules) | check-route; sign-off of each level |
+| Static IR | 1.5% a level, 3% a rail summed | lane and top each pass their sign-off's 1.5% | sign-off of each level |
 | Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | fitter3-coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 (24 of 30 by the design file's bench alone, which a release counts); lane 26 of 30 and 17 of 20 | runs/mutants.rst, sections 12 to 14 |
 | Scan | 17 chains | all 17 shift in simulation | scan-sim |
 
-The lane is signed off (SIGNOFF PASS for signoff/fitter3_lane.toml, at the
-commit of runs/fitter3.rst, section 3). The top's full sign-off and the
-lane's run again with `--record` are recorded in runs/fitter3.rst once made.
+Both levels are signed off: SIGNOFF PASS for signoff/fitter3_lane.toml (29
+checks) and signoff/fitter3.toml (30 checks), the lock judged in each
+(runs/fitter3.rst, sections 3 and 4.3). Neither has been run with
+`--release` yet, and the top's design file bench alone catches 24 of 30
+mutants, under the release bar of 26, as at the two-lane tops.
 
 ## Targets
 
