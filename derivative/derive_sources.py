@@ -14,6 +14,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+from respin_design import relocate  # noqa: E402
+
 
 def edit(root, path, pattern, replacement, count):
     full = os.path.join(root, path)
@@ -27,21 +30,12 @@ def edit(root, path, pattern, replacement, count):
     print(f"derive_sources: {path}: {found} x '{pattern}'")
 
 
-def moved(path, folders, prefix):
-    return prefix + "/" + path if path.split("/")[0] in folders else path
-
-
 def derive_design(source, output, copy, folders, top, lane, lane_old, config, cases):
     with open(source) as handle:
         design = json.load(handle)
+    relocate(design, folders, copy)
     design["top"] = top
-    design["files"] = [moved(path, folders, copy) for path in design["files"]]
-    design["inc"] = [moved(path, folders, copy) for path in design["inc"]]
-    if design.get("model"):
-        design["model"] = moved(design["model"], folders, copy)
     bench = design["bench"]
-    for key in ("files", "inc", "data"):
-        bench[key] = [moved(path, folders, copy) for path in bench[key]]
     bench["plusargs"] = ["%s +cases=%s" % (entry, cases) for entry in bench["plusargs"]]
     design["macros"] = [lane if name == lane_old else name for name in design.get("macros", [])]
     design["flow"]["config"] = config

@@ -177,6 +177,7 @@ LANE_VIEWS    := $(LANE_VIEW_DIR)/$(LANE_NAME).lef
 
 # Scripts that only read a layout start nothing again
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/common/watch_paths.tcl flow/common/source_check.tcl \
+                  flow/common/stage_constraints.tcl \
                   flow/common/write_def.tcl flow/common/write_views.tcl \
                   flow/common/write_abstract.tcl flow/common/pin_antennas.tcl flow/common/picture.tcl
 layout_inputs   = $(OUTLINE) $(call flow_sdc,$(1)) $(foreach dir,$(call level_dirs,$(1)),$(wildcard $(dir)/*)) \

@@ -8,15 +8,7 @@ foreach library $::env(SLOW_LIBS) {
 foreach library $::env(FAST_LIBS) {
     read_liberty -corner fast $library
 }
-read_db $::env(STAGE_ODB)
-
-# Port budgets count from the built tree once there is one
-set built [regexp {^[4-6]_} [file tail $::env(STAGE_ODB)]]
-set ::clock_tree_built $built
-read_sdc $::env(STAGE_SDC)
-if {$built} {
-    set_propagated_clock [all_clocks]
-}
+source [file join [file dirname [info script]] stage_constraints.tcl]
 
 # ===============================================================
 # Parasitics

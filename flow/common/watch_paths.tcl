@@ -4,14 +4,8 @@
 foreach library $::env(WATCH_LIBS) {
     read_liberty $library
 }
-read_db $::env(STAGE_ODB)
+source [file join [file dirname [info script]] stage_constraints.tcl]
 
-set built [regexp {^[4-6]_} [file tail $::env(STAGE_ODB)]]
-set ::clock_tree_built $built
-read_sdc $::env(STAGE_SDC)
-if {$built} {
-    set_propagated_clock [all_clocks]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 switch -glob [file tail $::env(STAGE_ODB)] {
     [1-4]_* { estimate_parasitics -placement }
