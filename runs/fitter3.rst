@@ -221,7 +221,10 @@ match could not close within its 20 buffers, so that run stopped too.
 -------------------------------------
 
 The top of run 10 was signed off in full with ``--record`` (18 minutes at 8
-threads), with the lock judged and the lane's own sign-off report beside it:
+threads), with the lock judged and the lane's own sign-off report beside it.
+The lane was signed off again with ``--record`` afterwards on the same
+layout (SIGNOFF PASS, 29 checks), since its first recorded row had been
+lost from the working tree.
 
 ::
 
@@ -252,6 +255,13 @@ views, check-views  merged GDS, abstract with antenna data, Liberty at three
                     corners, netlists, SPEF per corner and SDC by mode,
                     read back; PASS
 pin-order           393 pins into doc/fitter3_pin_order.csv
+ir-sum              lane plus top at the lanes' pins: VDD 0.11%, VSS 0.11%
+                    (3% a rail); lane 0.10% and 0.11%, top 0.24% and 0.20%
+                    at its worst anywhere (1.5% a level); PASS
+check-route,        PASS at both levels; 17 scan chains shift in
+check-spares,       simulation; equal netlists on 817 compare points
+check-scan-tree,    (synthesized top against the RTL), 33,427 (routed top
+scan-sim, equiv     against synthesized top) and 1,071 (lane)
 flat-timing         FAIL, setup -0.018 ns at slow (res_tready into the
                     result output), hold -0.004 ns at fast (two BIST
                     read-back outputs); the shift mode at slow passes

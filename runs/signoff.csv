@@ -33,6 +33,23 @@ fitter3,setup_slack_ns,0.079281
 fitter3,synth_cells,47994
 fitter3,timed_endpoints,45570
 fitter3,wire_length_um,4.14053e+06
+fitter3_lane,bench_cycles,122534
+fitter3_lane,bench_lanes,3
+fitter3_lane,bench_latency_cycles,18500
+fitter3_lane,bench_pixel_cycles,2800
+fitter3_lane,cell_area_um2,699852
+fitter3_lane,core_area_um2,1.49878e+06
+fitter3_lane,die_area_um2,1.52287e+06
+fitter3_lane,excepted_endpoints,12
+fitter3_lane,exceptions,6
+fitter3_lane,hold_slack_ns,0.083934
+fitter3_lane,max_delays_ns,2
+fitter3_lane,period_ns,6.451
+fitter3_lane,power_mw,55.0903
+fitter3_lane,setup_slack_ns,0.120131
+fitter3_lane,synth_cells,44944
+fitter3_lane,timed_endpoints,14174
+fitter3_lane,wire_length_um,2.7282e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500
