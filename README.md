@@ -82,10 +82,12 @@ commit a1f3607 (runs/fitter3.rst for the layouts and their runs).
 | Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
 | Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,994 at the top | trial synthesis |
 | Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules) | check-route; sign-off of each level |
-| Static IR | 1.5% a level, 3% a rail summed | lane and top each pass their sign-off's 1.5% | sign-off of each level |
+| Static IR | 1.5% a level, 3% a rail summed | 0.11% on VDD and on VSS summed at the lanes' pins; lane 0.10% and 0.11%, top 0.24% and 0.20% at its worst anywhere | ir-sum |
 | Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | fitter3-coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 (24 of 30 by the design file's bench alone, which a release counts); lane 26 of 30 and 17 of 20 | runs/mutants.rst, sections 12 to 14 |
 | Scan | 17 chains | all 17 shift in simulation | scan-sim |
+| Equivalence | routed and synthesized netlists equal to the RTL | lane 1,071 compare points; top 817 against the RTL, routed top 33,427 against the synthesized top | equiv |
+| Hand-off views | GDS, LEF with antenna data, Liberty at three corners, netlists, SPEF per corner, SDC by mode, pin order | built and read back; doc/fitter3_pin_order.csv | views, check-views, pin-order |
 
 Both levels are signed off: SIGNOFF PASS for signoff/fitter3_lane.toml (29
 checks) and signoff/fitter3.toml (30 checks), the lock judged in each
