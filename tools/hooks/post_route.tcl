@@ -11,6 +11,15 @@ set design_args {}
 if {[info exists ::env(CAP_MARGIN)]} {
     set design_args [list -design_args [list -cap_margin $::env(CAP_MARGIN)]]
 }
+
+# A level may time its ports tighter for this repair alone
+# (ROUTED_REPAIR_SDC), read as after the tree is built. No later stage
+# reads it: they load the stage's own SDC.
+if {[info exists ::env(ROUTED_REPAIR_SDC)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ROUTED_REPAIR_SDC)
+}
+
 repair_routed_timing -rounds 3 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -setup_margin $setup_margin \
