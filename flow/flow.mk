@@ -45,6 +45,16 @@ $(TOP_FLOW_SDC_fitter3): constraints/fitter_flow.sdc constraints/fitter3_flow_ma
 	mkdir -p $(@D)
 	cat $^ > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The derivative's routed timing repair reads its port margins on top
+# (constraints/fitter3_routed_margins.sdc); the two-lane top has none
+TOP_ROUTED_SDC_fitter3 := $(FLOW_BUILD)/fitter3_routed.sdc
+TOP_ROUTED_SDC := $(TOP_ROUTED_SDC_$(PART))
+
+$(TOP_ROUTED_SDC_fitter3): constraints/fitter_flow.sdc constraints/fitter3_flow_margins.sdc constraints/fitter3_routed_margins.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 flow_sdc       = $(if $(filter $(LANE_NAME),$(1)),$(LANE_FLOW_SDC),$(TOP_FLOW_SDC))
 signoff_sdc    = $(if $(filter $(LANE_NAME),$(1)),constraints/fitter_lane.sdc,constraints/fitter.sdc)
 
@@ -193,7 +203,7 @@ $(call ORFS_RESULTS,$(1))/1_2_yosys.v: $(2) $(call layout_inputs,$(1))
 	cp $(call flow_sdc,$(1)) $$(@D)/1_2_yosys.sdc
 endef
 $(eval $(call orfs_inputs,$(LANE_NAME),$(LANE_SYNTH)))
-$(eval $(call orfs_inputs,$(TOP_NAME),$(TOP_SYNTH) $(LANE_VIEWS) $(TOP_LANE_LIBS)))
+$(eval $(call orfs_inputs,$(TOP_NAME),$(TOP_SYNTH) $(LANE_VIEWS) $(TOP_LANE_LIBS) $(TOP_ROUTED_SDC)))
 
 # Stages of each level by the stock flow's names: make lane-place,
 # top-cts, lane-finish and so on. A stage's database is kept, and

@@ -74,3 +74,8 @@ export CAP_MARGIN = 20
 # As at the lane, antennas are repaired with a margin after the routed
 # timing repair
 export ANTENNA_RATIO_MARGIN = 10
+
+# Timed flat, the lanes' lag moves the port budgets' reference later, so
+# the routed timing repair holds the ports of clk to the margins of
+# constraints/fitter3_routed_margins.sdc
+export ROUTED_REPAIR_SDC = $(FLOW_BUILD)/fitter3_routed.sdc
