@@ -26,11 +26,10 @@ test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-
 
 # The three-lane derivative: its sources, bench, cross runs, coverage and
 # mutants, then both levels to GDS with the lane's sign-off extraction
-# ahead of the top, and the project's checks of both levels. Flat timing
-# of the derivative misses by a few picoseconds and stands in the README
-# as open, so it runs in make signoff only.
+# ahead of the top, and the project's checks of both levels, with flat
+# timing across both levels.
 DERIVATIVE_TEST_STEPS := xcheck early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree \
-                         scan-sim equiv equiv-negative layout-figures check-lane-master
+                         scan-sim equiv equiv-negative flat-timing layout-figures check-lane-master
 
 .PHONY: fitter3-test
 fitter3-test: fitter3-bench fitter3-cross fitter3-coverage fitter3-mutants
