@@ -168,6 +168,8 @@ Run  Change                                           Flow setup  rst_n into  Si
 9    the trunk as inverter pairs evenly spaced        +0.313      +0.501      +0.158
 10   lanes 0.5 ns later; 20% capacitance margin;      +0.197      --          +0.079
      result outputs' hold with 0.2 ns in hand
+11   run 10, the routed repair holding the ports of   +0.20       --          +0.079
+     clk to flat margins (section 4.4)
 ===  ===============================================  ==========  ==========  =========
 
 In run 1 the dispatch logic of the two cores, left outside the cores'
@@ -274,4 +276,54 @@ mean lies about 0.2 ns later across both levels than over the top's
 registers alone, which is where the top's sign-off takes it. The result
 outputs were given 0.2 ns of hold in hand for this in run 10, and the two
 further runs that gave every port of clk the same margin failed (section
-4.2). The misses of flat timing therefore stay open.
+4.2). The misses of flat timing therefore stayed open in run 10; run 11
+closes them (section 4.4).
+
+4.4 Flat Port Margins at the Routed Repair (Run 11)
+---------------------------------------------------
+
+Run 11 is the layout kept. It is run 10 up to detailed routing, and its
+routed timing repair alone holds the ports of clk to tighter budgets
+(constraints/fitter3_routed_margins.sdc, read by the post-route hook as
+ROUTED_REPAIR_SDC, tools/README.rst), once the tree and the lanes' lag are
+fixed, so that nothing before routing moves. The two runs of section 4.2
+that kept such margins through the whole flow changed the tree and failed.
+
+Flat timing of run 10 took the input reference, the clock's mean arrival
+over the registers of both levels, at 2.938 ns at slow, against 2.563 ns
+over the top's own registers, where the top's sign-off takes it (clock
+report): 0.375 ns later. Input setup and output hold of every port of clk
+tighten by that much when timed flat; the other two sides ease. The margins
+were set from the flat reports, one run at a time, each layout built in
+full to GDS and timed flat from the sign-off extraction of both levels:
+
+========================  ===============  ===============  ===================================
+Margins in the routed     Flat setup,      Flat hold,       Worst flat setup path
+repair (input setup,      slow (ns)        fast (ns)
+output hold)
+========================  ===============  ===============  ===================================
+none (run 10)             -0.018           -0.004           res_tready into res_tlast
+0.30 ns, 0.20 ns          -0.018           +0.010           res_tready into res_tlast
+0.45 ns, 0.20 ns          -0.008           +0.009           rst_n into solver core 0's clock
+                                                            gate
+0.55 ns, 0.20 ns          +0.074           +0.009           rst_n into the ingest's
+(run 11)                                                    claim_lane[1]
+========================  ===============  ===============  ===================================
+
+The first setup margin came from the clock report's means weighted by the
+registers' counts, which gave 0.24 ns. With 0.45 ns the flow's extraction
+read the reset's path into the clock gate at +0.015 ns or better and flat
+timing at -0.008 ns: sign-off's maximum RC reads that long wire about
+0.1 ns slower than the flow's nominal extraction. Run 11 keeps 0.55 ns,
+0.375 + 0.1 and 0.075 in hand. At the flow's extraction its routed repair
+met the margins with +0.018 ns setup and +0.058 ns hold, from -0.226 ns and
+-0.044 ns before it.
+
+Flat timing of run 11, both levels from their sign-off extraction, passes
+in both modes at both corners: func setup +0.074 ns at slow and hold
++0.009 ns at fast (a path from the top into lane 0's histogram write
+register); shift setup +6.443 ns and hold +0.313 ns at slow, +7.247 and
++0.009 ns at fast. The top's own sign-off of run 11 and the project's
+checks are recorded with release 1.2 ("Full Sign-off of Both Revisions",
+section 7).
+
