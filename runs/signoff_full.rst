@@ -231,3 +231,104 @@ made at run time from the kit's deck, found no marker on the top's GDS of
 commits 5a954d9 and 5bb28b5, and on the layout without the boundary
 diodes. It was a one-off cross-check, was never seen to fail on a bad
 input, and is not a check of the project.
+
+7 Release 1.2
+=============
+
+7.1 Clean Run
+-------------
+
+``make signoff`` was run once from a fresh clone of commit 4d0ec43 (release
+1.2), with build/ empty and the locked limits beside the checkout as at CI,
+at four flow threads and eight sign-off threads, beside a CI run of the same
+commit. It ran ``make signoff-fitter`` and then ``make signoff-fitter3``:
+both levels of the two-lane part from the RTL to GDS, its lane signed off,
+the lane's timing views written from its sign-off parasitics of each corner
+and the top signed off, the respin of both levels made from the routed base
+and signed off the same way, and the project's checks of both revisions;
+then the derivative's sources, both of its levels to GDS with the lane's
+sign-off extraction ahead of the top, the lane and the top signed off, and
+the project's checks of the derivative. It started at 07:14 UTC and
+ended at 11:48 UTC, 274 minutes, exiting 0. The verdicts are listed below, with the time of each run
+(from the first file of its folder to its report).
+
+====  ==================  ==============  ====================================
+Run   Configuration       Time            Verdict
+====  ==================  ==============  ====================================
+S     fitter_lane         35 min          SIGNOFF PASS, 29 passed
+T     fitter              18 min          SIGNOFF PASS, 30 passed
+U     fitter_lane_respin  34 min          SIGNOFF PASS, 30 passed
+V     fitter_respin       22 min          SIGNOFF PASS, 31 passed
+W     fitter3_lane        44 min          SIGNOFF PASS, 29 passed
+X     fitter3             33 min          SIGNOFF PASS, 30 passed
+====  ==================  ==============  ====================================
+
+The verdict lines read as follows.
+
+::
+
+    SIGNOFF PASS fitter_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS fitter_lane_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS fitter_respin: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS fitter3_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fitter3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lock check was judged and passed in every run. The figures of runs S to
+V equal those of runs O to R of release 1.1 (section 2), the bench's
+throughput figure aside: 4,200 cycles a pixel over whole periods at two
+lanes, and 8,400 for pixel cycles times lanes, where release 1.1 read 3,910
+over the old window (runs/throughput.rst). The two-lane layouts are the
+same as release 1.1's.
+
+The derivative's runs W and X read:
+
+======================  ===============  ================
+Figure                  Lane, W          Top, X
+======================  ===============  ================
+setup slack (ns)        +0.120           +0.079
+hold slack (ns)         +0.084           +0.009
+power, workload (mW)    55.09            217.23
+cell area (um2)         699,852          1,175,185
+pixel cycles            2,800            2,800 (8,400 x
+                                         lanes / 3)
+======================  ===============  ================
+
+The top is run 11 of the derivative's record ("Three-Lane Derivative
+fitter3", section 4.4).
+
+7.2 Project Checks
+------------------
+
+``make signoff`` ran every project check of both parts, and exited 0. The
+two-lane part's checks gave the figures of section 3. The derivative's:
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+flat-timing         func: setup +0.074 ns and hold +0.313 ns at slow, setup
+                    +1.188 ns and hold +0.009 ns at fast; shift: +6.443 and
+                    +0.313 ns at slow, +7.247 and +0.009 ns at fast; PASS
+ir-sum              lane plus top at the lanes' pins VDD 0.11%, VSS 0.11%
+                    (3% a rail); lane 0.10% and 0.11%, top 0.24% and 0.20%
+                    at its worst anywhere; PASS
+check-spares        lane 2.71%, a group in each of 72 tiles; top 3.47%, a
+                    group in each of 104 tiles; a DEF with a group removed
+                    fails
+views, check-views  merged GDS, abstract with antenna data on 389 of 393
+                    signal pins (4 unread inputs), Liberty at three corners,
+                    netlists, SPEF per corner and SDC by mode; PASS
+layout-figures      PASS
+check-pin-order     393 pins, doc/fitter3_pin_order.csv matches
+check-lane-master   every lane script stops on a wrong master name
+==================  =============================================================
+
+The clock report, routing and scan checks, the scan shift simulation, the
+four-state reset check and the equivalence proofs of both parts passed in
+the same run.
+
+7.3 Release Runs
+----------------
+
+``make release`` was started in the same build right after the clean run,
+at 11:48 UTC. Its verdicts are recorded here once it has ended.

@@ -11,50 +11,49 @@ solver, the sequencer, the result output and the AXI4-Lite control. LANES is 2.
 
 The block comes in two revisions. The base is the routed layout of the
 frozen RTL. The respin is made from the routed base by two metal-only
-changes with base spare cells (doc/specification.rst, section 10): the
+changes with base spare cells (the specification, section 10): the
 Neyman weight floor rises from one count to two, and bit 62 of the second
 result beat carries the clamp flag.
 
-Release 1.1 is commit 70ae44b. A `make signoff` from a clean checkout of
-that commit, with the locked limits beside it, built both levels, signed off
-both revisions at both levels (SIGNOFF PASS for fitter_lane, fitter,
-fitter_lane_respin and fitter_respin, the lock judged in each), and passed
-every project script for both revisions, with the XOR of the layers below
-Metal1 between the two revisions empty at both levels
-(runs/signoff_full.rst, runs O to R). `make release` in the same build then
-applied the release bars: both lanes pass (`--release`, SIGNOFF PASS), and
-both tops fail only the release mutant bar, 25 of 30 mutants caught by the
-design.json bench against a bar of 26 (runs/signoff_full.rst, section 4).
-The design is therefore not signed off for release at the top of either
-revision; the miss is listed in signoff/pending and below.
+Release 1.2 is commit 4d0ec43. It covers both parts: the two-lane block
+in both revisions and the three-lane derivative fitter3 (below). A `make
+signoff` from a clean checkout of that commit, with the locked limits
+beside it and build/ empty, built both parts and gave SIGNOFF PASS for all
+six configurations (fitter_lane, fitter, fitter_lane_respin, fitter_respin,
+fitter3_lane and fitter3, the lock judged in each), and passed every project
+check of both parts, in 274 minutes (runs/signoff_full.rst, section 7).
+`make release` in the same build, which applies the release bars to all six
+configurations, was started right after it and is recorded there once it
+has ended. At release 1.1 both two-lane tops failed the release mutant bar
+alone (25 of 30 by the design.json bench, bar 26), and the derivative's top
+catches 24 of 30 with its own bench alone, so the tops are not yet signed
+off for release.
 
-Release 1.1 changes no RTL and no layout of either revision. Against release
-1.0, commit ac1c14c, whose fresh clone still builds both levels to GDS with
-the same routed DEFs, release 1.1 changes the following:
+Release 1.2 changes no RTL and no layout of the two-lane part. Against
+release 1.1, commit 70ae44b, it changes the following:
 
-- The top's sign-off, its hand-off timing views and flat timing read the
-  lane at each corner's own sign-off parasitics. The lane's timing views
-  were at nominal RC before, and the base top's setup slack reads +0.232 ns
-  for +0.271 ns (runs/lane_views.rst).
-- `make signoff` runs flat timing, the clock report, the IR sum and the
-  views for both revisions.
-- Views, parasitics and reports are remade when their inputs' content
-  changes, never by file dates, and a missing input fails by name.
-- The spare gate count's self-test makes its cases by query from the respun
-  netlists, so it holds on any layout.
-- Mutant 28's handling at a release is recorded (runs/mutants.rst,
-  section 11).
+- The three-lane derivative fitter3, with its lane fitter3_lane: its
+  sources from the frozen ones with change 2 at LANES = 3, bench, coverage
+  and mutants, both levels to GDS and signed off, and every project check
+  of the two-lane part, flat timing across both levels among them (below).
+- The workload's throughput figure is taken over whole periods in steady
+  state (runs/throughput.rst). All four two-lane configurations were signed
+  off again with `--record` and read 4,200 cycles a pixel at two lanes, the
+  schedule's rate, where the old window read 3,910.
+- The bench gained longer backpressure and release runs and a case that
+  reaches the second solver core's rare cancellation (runs/mutants.rst,
+  sections 12 to 14).
+- The post-route hook reads a level's own SDC for the routed repair
+  (tools/README.rst); only the derivative's top sets one.
+- `make signoff` runs both parts, `make release` all six configurations,
+  and `make test` the derivative too.
+
+The two-lane layouts are unchanged: the refactored flow rebuilt both levels
+with byte-identical routed DEFs and netlists. Release 1.1 (commit 70ae44b)
+and release 1.0 (commit ac1c14c) stay buildable from their commits; their
+records are in runs/signoff_full.rst, sections 1 to 5.
 
 ![top layout: two lanes stacked north to south, the east column on the right](runs/pictures/fitter_routed.png)
-
-Since release 1.1 the workload's throughput figure is taken over whole
-periods in steady state (runs/throughput.rst), and all four two-lane
-configurations were signed off again with `--record`. They read 4,200
-cycles a pixel at two lanes, the schedule's rate, where the old window read
-3,910. The bench gained longer backpressure and release runs and a case that
-reaches the second solver core's rare cancellation (runs/mutants.rst,
-sections 12 to 14). The two-lane layouts are unchanged: the refactored flow
-rebuilt both levels with byte-identical routed DEFs and netlists.
 
 ## Three-lane derivative
 
@@ -64,18 +63,18 @@ sources are made from the frozen sources with change 2 (the clamp flag in
 bit 62) at LANES = 3 by `make fitter3-src`, and it keeps the base's weight
 floor of one count. Every make target of the flow and of the project's
 checks takes PART=fitter3 and then works under build/fitter3/. The
-derivative has no respin and is not part of release 1.1; release 1.2, which
-is to cover both parts from one clean run, has not been made yet.
+derivative has no respin. It is part of release 1.2.
 
 ![three-lane top: three lanes stacked north to south, the east column with the solver at mid-height](runs/pictures/fitter3_routed.png)
 
-The table below gives the derivative's targets with the figures measured at
-commit a1f3607 (runs/fitter3.rst for the layouts and their runs).
+The table below gives the derivative's targets with the figures of the clean
+`make signoff` of release 1.2, commit 4d0ec43 (runs/signoff_full.rst,
+section 7), on the layouts of runs/fitter3.rst (the top's run 11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat -0.018 ns, open | sign-off of each level; flat-timing |
-| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.009 ns; flat -0.004 ns, open | as above |
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat +0.074 ns | sign-off of each level; flat-timing |
+| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.009 ns; flat +0.009 ns | as above |
 | Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
 | Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | Memories | 18 SRAMs | 18 (six a lane) | design |
@@ -90,17 +89,18 @@ commit a1f3607 (runs/fitter3.rst for the layouts and their runs).
 | Hand-off views | GDS, LEF with antenna data, Liberty at three corners, netlists, SPEF per corner, SDC by mode, pin order | built and read back; doc/fitter3_pin_order.csv | views, check-views, pin-order |
 
 Both levels are signed off: SIGNOFF PASS for signoff/fitter3_lane.toml (29
-checks) and signoff/fitter3.toml (30 checks), the lock judged in each
-(runs/fitter3.rst, sections 3 and 4.3). Neither has been run with
-`--release` yet, and the top's design file bench alone catches 24 of 30
-mutants, under the release bar of 26, as at the two-lane tops.
+checks) and signoff/fitter3.toml (30 checks) in the clean run of release
+1.2, the lock judged in each. The top's design file bench alone catches 24
+of 30 mutants, under the release bar of 26, as at the two-lane tops (see
+Status).
 
 ## Targets
 
 The table below compares the specification's targets with the figures
 measured for the two-lane part. Each figure comes from the clean `make
-signoff` of release 1.1, commit 70ae44b (runs/signoff_full.rst, runs O to
-R), unless its row says otherwise; where the two revisions differ, both are
+signoff` of release 1.2, commit 4d0ec43 (runs/signoff_full.rst, runs S to
+V, with the same figures as release 1.1's runs O to R), unless its row
+says otherwise; where the two revisions differ, both are
 given.
 
 | Target | Specification | Measured | Run |
@@ -141,40 +141,37 @@ and the equivalence proofs of both revisions (the routed respin top through
 a copy with its twin register of bit 62 renamed, tools/README.rst); both
 respin changes as patches and as change scripts, their gate counts and the
 empty XOR below Metal1; the hand-off views of both revisions (built, not
-committed) and the pin order file; the release runs of release 1.1.
+committed) and the pin order files; the three-lane derivative, both levels
+signed off with every project check, flat timing across both levels
+among them; the clean sign-off and release runs of release 1.2.
 
 Open, each listed in signoff/pending or below with its figure:
 
-- Three-lane derivative: flat timing across both levels misses setup by
-  0.018 ns (res_tready into the result output) and hold by 0.004 ns (BIST
-  read-back outputs). The lanes' clock lags the top's registers by design,
-  to give rst_n into the northern lane its time, and timed flat the port
-  budgets' reference, the clock's mean arrival over every register, moves
-  about 0.2 ns later than at the top alone, where both pass.
-- Three-lane derivative: release 1.2 (one clean `make signoff` and `make
-  release` over both parts) has not been made, and the hand-off views and
-  pin order file of fitter3 are not yet built and recorded.
-
-- Release mutant bar at the top: a release counts only the design.json
-  bench, which catches 25 of 30 (bar 26). One survivor, mutant 28 (test_mode
-  stuck at 0 in lane 1's clock gate test enable), is of the kind that the
-  sign-off's own rule sets aside, since the configuration holds test_mode at
-  0, but the command's analysis of it stops at a CPU limit, so the release
-  counts it (a 'tool:' row in signoff/pending, runs/mutants.rst, section
-  11). The bound check at every clock gate cell (clock_gate_check in
-  tb/fitter_tb_checks.sv) catches it and stands in. Of the other four
-  survivors, the bound checks catch mutant 1, and mutants 4, 13 and 29 were
-  argued unreachable over five rounds of tests. The top of both revisions
-  therefore does not pass `--release`, and the design is not signed off for
+- Release mutant bar at the tops: a release counts only the design file's
+  bench, which catches 25 of 30 at both two-lane tops and 24 of 30 at the
+  derivative's top (bar 26). One survivor of the two-lane tops, mutant 28
+  (test_mode stuck at 0 in lane 1's clock gate test enable), is of the kind
+  that the sign-off's own rule sets aside, since the configuration holds
+  test_mode at 0, but the command's analysis of it stops at a CPU limit, so
+  the release counts it (a 'tool:' row in signoff/pending, runs/mutants.rst,
+  sections 11 to 14). The bound check at every clock gate cell
+  (clock_gate_check in tb/fitter_tb_checks.sv) catches it and stands in.
+  Of the other survivors, the bound checks catch mutant 1, and mutants 4,
+  13 and 29 were argued unreachable over five rounds of tests. The tops
+  therefore do not pass `--release`, and the design is not signed off for
   release.
+- The release runs of release 1.2 (`make release` over six
+  configurations) are running in the clean run's build and are not yet
+  recorded.
 
 Limits of what was run:
 
 - The top's DRC ran the kit's main rules only (as at any release over
   10,000 cells); the lanes pass the extra rules too. Neither level checked
   metal density, which belongs to the chip.
-- The top's layout was optimized against the lane's views at nominal RC,
-  the flow's estimate; sign-off, flat timing and the hand-off views use the
+- The two-lane top's layout was optimized against the lane's views at
+  nominal RC, the flow's estimate (the derivative's top reads the lane's
+  sign-off views from its first placement); sign-off, flat timing and the hand-off views use the
   sign-off parasitics of each corner, which read the lane's boundary arcs
   up to 0.33 ns slower at slow (runs/lane_views.rst).
 - The scan shift simulation is two-state and checks the connection and
@@ -196,6 +193,10 @@ Limits of what was run:
   these reads stay in range or masked after reset is read from the source,
   not proved. The routed top is proved against the synthesized top, which
   is proved against the RTL (tools/README.rst).
+- The derivative top's routed repair keeps port margins that were set from
+  flat timing of the same layout before routing (runs/fitter3.rst, section
+  4.4). A layout that changes before routing needs them judged again by
+  flat timing, which make test and make signoff run.
 - The specification's 24 SRAMs assume four lanes; at the chosen two lanes
   the block holds 12 (see above).
 
@@ -217,8 +218,9 @@ self-tests of the gate count and of the renaming copy that the respin top's
 proof reads. It then does the same for the three-lane derivative (make
 fitter3-test): its sources, bench, cross runs, coverage and mutants, both
 levels to GDS with the lane's sign-off extraction ahead of the top, and the
-checks of both levels, with the lane master check of the top's scripts. A CI run of a fresh clone of commit 70ae44b with an empty HOME
-passed in 27 minutes, beside the release runs.
+checks of both levels, flat timing across both levels among them, with the
+lane master check of the top's scripts. A CI run of a fresh clone of commit 4d0ec43 with an
+empty HOME passed in 95 minutes, beside the clean run of release 1.2.
 
 `make signoff` runs `make signoff-fitter` and `make signoff-fitter3`, one
 part after the other; either can run alone. `make signoff-fitter` builds both levels, signs off the lane, writes the lane's
@@ -265,4 +267,4 @@ equivalence tools, which tools/README.rst lists with their versions.
 | tools/ | everything that names a particular tool |
 | signoff/ | sign-off configurations of both revisions, the specification's limits, open items |
 | scripts/ | the project's own checks |
-| runs/ | run table, run records, layout pictures |
+| runs/ | run table, run records, layout pictures (made by make pictures, with PART=fitter3 for the derivative) |
