@@ -330,5 +330,21 @@ the same run.
 7.3 Release Runs
 ----------------
 
-``make release`` was started in the same build right after the clean run,
-at 11:48 UTC. Its verdicts are recorded here once it has ended.
+``make release`` ran in the same build right after the clean run, from
+11:48 to 13:27 UTC (99 minutes), and exited non-zero. The lock was judged
+in every run, and the record check compared the figures of runs S to X.
+
+::
+
+    SIGNOFF PASS fitter_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL fitter (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS fitter_lane_respin: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL fitter_respin (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+    SIGNOFF PASS fitter3_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL fitter3 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+All three lanes pass the release bars. The three tops fail the mutant bar
+alone: 25 of 30 by the design.json bench at both two-lane tops and 24 of 30
+at the derivative's top, against 26, with no mutant proved equivalent or set
+aside. The 'tool:' row of signoff/pending was so tried again with signoff
+1.6d, with the same result as at release 1.1.

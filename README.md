@@ -22,12 +22,12 @@ beside it and build/ empty, built both parts and gave SIGNOFF PASS for all
 six configurations (fitter_lane, fitter, fitter_lane_respin, fitter_respin,
 fitter3_lane and fitter3, the lock judged in each), and passed every project
 check of both parts, in 274 minutes (runs/signoff_full.rst, section 7).
-`make release` in the same build, which applies the release bars to all six
-configurations, was started right after it and is recorded there once it
-has ended. At release 1.1 both two-lane tops failed the release mutant bar
-alone (25 of 30 by the design.json bench, bar 26), and the derivative's top
-catches 24 of 30 with its own bench alone, so the tops are not yet signed
-off for release.
+`make release` in the same build then applied the release bars to all
+six configurations (99 minutes): the three lanes pass (SIGNOFF PASS), and
+the three tops fail the release mutant bar alone, 25 of 30 by the
+design.json bench at both two-lane tops and 24 of 30 at the derivative's
+top, against a bar of 26. The tops are therefore not signed off for
+release; the miss is listed in signoff/pending and below.
 
 Release 1.2 changes no RTL and no layout of the two-lane part. Against
 release 1.1, commit 70ae44b, it changes the following:
@@ -160,9 +160,6 @@ Open, each listed in signoff/pending or below with its figure:
   13 and 29 were argued unreachable over five rounds of tests. The tops
   therefore do not pass `--release`, and the design is not signed off for
   release.
-- The release runs of release 1.2 (`make release` over six
-  configurations) are running in the clean run's build and are not yet
-  recorded.
 
 Limits of what was run:
 
