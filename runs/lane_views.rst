@@ -92,3 +92,32 @@ the respin, and hold at fast +0.099 ns in both.
 
 The top's figures moved, so both levels of both revisions were signed off
 again in the clean make signoff of release 1.1 (signoff_full.rst).
+
+5 One Corner a Session
+======================
+
+The sign-off command's notes on closing now warn that a partition's view
+written with several corners loaded takes the slow corner's clock-to-output
+at the fast corner, which hides hold misses at the top. Every view of this
+project is written in a session with one corner's libraries loaded: the
+sign-off views by flow/views/write_lib.tcl, once for each corner, and the
+top flow's nominal-RC views by flow/common/write_views.tcl, once for each
+corner. The clock-to-output arcs of the views of the clean release 1.2
+build (runs/signoff_full.rst, section 7) show three distinct corners. The
+table gives the first entry of each arc's table (smallest load), rise and
+fall, in ns; the respin's lane reads the same within 1 ps.
+
+================  ==============  ============  ============  ============
+Lane              Arc             Slow          Typical       Fast
+================  ==============  ============  ============  ============
+fitter_lane       sum_valid       2.547 2.471   1.586 1.530   1.044 1.020
+fitter_lane       bist_rdata[15]  4.025 3.742   2.441 2.239   1.549 1.452
+fitter3_lane      sum_valid       3.047 2.934   1.952 1.876   1.337 1.307
+fitter3_lane      bist_rdata[15]  4.120 3.867   2.533 2.348   1.637 1.550
+================  ==============  ============  ============  ============
+
+The fast views carry the fast delays, so the tops' hold at fast is judged
+against them. Flat timing, which reads both levels' netlists and sign-off
+SPEFs one corner a session (scripts/flat_timing.tcl), agrees: hold at fast
+is +0.099 ns flat against +0.103 ns at the two-lane top, and +0.009 ns both
+flat and at the derivative's top.

@@ -348,3 +348,24 @@ alone: 25 of 30 by the design.json bench at both two-lane tops and 24 of 30
 at the derivative's top, against 26, with no mutant proved equivalent or set
 aside. The 'tool:' row of signoff/pending was so tried again with signoff
 1.6d, with the same result as at release 1.1.
+
+After the sign-off command's notes on closing were corrected, asking that
+every 'tool:' row be tried again, the release runs of both tops whose
+survivors hold that row were repeated in the same build with signoff 1.6d
+(``signoff run signoff/fitter3.toml -j 8 --release`` and the same on
+signoff/fitter.toml, each with its own --out), from 16:11 to 17:05 UTC.
+Both end as before:
+
+::
+
+    SIGNOFF FAIL fitter3 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL fitter (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the same mutants (fitter3: 2, 3, 9, 17, 18 and 29;
+fitter: 1, 4, 13, 28 and 29). The second analysis of the clock gate mutant
+(29 at fitter3, 28 at fitter) again stopped at its CPU limit without a
+verdict, at frame 35 in both logs (proofs/spread29.log, limit 24 s;
+proofs/spread28.log, limit 18 s), so the row stays open.
+

@@ -159,7 +159,9 @@ Open, each listed in signoff/pending or below with its figure:
   Of the other survivors, the bound checks catch mutant 1, and mutants 4,
   13 and 29 were argued unreachable over five rounds of tests. The tops
   therefore do not pass `--release`, and the design is not signed off for
-  release.
+  release. The release runs of both tops were tried again with the
+  same command after its notes on closing were corrected, with the same
+  result (runs/signoff_full.rst, section 7.3).
 
 Limits of what was run:
 
