@@ -6,6 +6,12 @@ cells = 92000
 [limits]
 ir_drop_pct = 1.5
 
+# Power on the whole workload run in the functional mode, with the
+# lanes' own figures added
+[power]
+mode = "func"
+workload = "+test=workload"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
@@ -65,9 +71,11 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Outline at 62% starting utilization, from the trial synthesis of both
+# levels: 3,727.20 x 1,863.54 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6950000
 
 [[goal]]
 figure = "bench_lanes"
@@ -83,3 +91,8 @@ max = 8400
 figure = "bench_latency_cycles"
 min = 18500
 max = 18500
+
+# Power recovery: at most 90% of the 217.2 mW of the layout before it
+[[goal]]
+figure = "power_mw"
+max = 195.5

@@ -6,6 +6,11 @@ cells = 52000
 [limits]
 ir_drop_pct = 1.5
 
+# Power on the whole workload run in the functional mode
+[power]
+mode = "func"
+workload = "+test=workload"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
@@ -29,7 +34,12 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
 
 # Outline at 62% starting utilization at the three-lane aspect, from the
-# frozen lane's core area with row and site rounding
+# lane's area with scan: 2,599.20 x 585.90 um
 [[goal]]
 figure = "die_area_um2"
-max = 1530000
+max = 1523000
+
+# Power recovery: at most 90% of the 55.1 mW of the layout before it
+[[goal]]
+figure = "power_mw"
+max = 49.5
