@@ -18,6 +18,10 @@ DERIVATIVE_NEW   := $(DERIVATIVE_BUILD)/src.new
 DERIVATIVE_COPY  := rtl model tb tests designs
 DERIVATIVE_PATCH := eco/change2_clamp_flag.patch
 
+# Power recovery changes of the derivative alone, applied in name order to
+# the derived copy, after the lane count and module names are set
+DERIVATIVE_POWER := $(sort $(wildcard derivative/power/*.patch))
+
 .PHONY: $(DERIVATIVE)-src
 $(DERIVATIVE)-src:
 	rm -rf $(DERIVATIVE_NEW)
@@ -27,6 +31,7 @@ $(DERIVATIVE)-src:
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(DERIVATIVE_NEW) < $(DERIVATIVE_BUILD)/change2.patch
 	$(PYTHON) derivative/derive_sources.py --copy $(DERIVATIVE_NEW) --into $(DERIVATIVE_SRC) --lanes $(DERIVATIVE_LANES) \
 	    --top $(DERIVATIVE) --lane $(DERIVATIVE_LANE) --folders $(DERIVATIVE_COPY)
+	$(foreach change,$(DERIVATIVE_POWER),patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(DERIVATIVE_NEW) < $(change) &&) true
 	cd $(DERIVATIVE_NEW) && $(PYTHON) model/fitter_model.py selftest
 	cd $(DERIVATIVE_NEW) && $(PYTHON) model/make_cases.py > make_cases_write.log || (tail -5 make_cases_write.log; false)
 	cd $(DERIVATIVE_NEW) && $(PYTHON) model/make_cases.py --check > make_cases.log || (tail -5 make_cases.log; false)
