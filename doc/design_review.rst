@@ -245,15 +245,18 @@ unchanged.
      - workload run; a wrong word or phase in an enable fails on the first
        result
    * - P6
-     - bist_rdata (64 flip-flops) was clocked every cycle outside BIST,
-       and sum_data (64) every cycle although the sequencer takes it only
-       with sum_valid. Together they drew 0.83 mW.
+     - bist_rdata (64 flip-flops) is clocked in every cycle outside BIST,
+       and sum_data (64) in every cycle although the sequencer takes it
+       only with sum_valid. Gates on both were tried. The gate on sum_data
+       put the lane's sum outputs 0.64 ns later at the slow corner, and the
+       top's first layout filled the channels between the lanes with
+       repair buffers. The gate on bist_rdata must open in reset, so it
+       brought the lane's unregistered rst_n to a clock gate's enable,
+       whose early clock took 0.6 ns from the reset path into the lanes.
      - minor
-     - bist_rdata is gated by bist_read_2 or a low rst_n, so its reset
-       still acts. sum_data is gated by the accumulator's sum_valid.
-     - bist and workload runs. The reset term is not covered by the
-       twelve runs, because none resets after a BIST read and test_mode
-       opens every gate in the first reset.
+     - Both registers keep the clock, as in release 1.2.
+     - top layout runs of the power recovery (the record of the power
+       recovery, section 4)
    * - P7
      - The read register of each SRAM wrapper (64 bits in a curve buffer,
        16 in a histogram slot or the response) was clocked every cycle and
