@@ -36,5 +36,8 @@ export PNR_POST_ROUTE_HOOK := $(abspath $(TOOLS_DIR))/hooks/post_route.tcl
 SIM_RUN   := $(SIM_EXE) sim
 EQUIV_RUN := $(EQUIV_EXE) --config
 
+# A dump holds unpacked arrays, such as register files, only on request
+SIM_VCD_ARRAYS := +vcd_arrays
+
 # Proofs of both levels against the RTL: make equiv-lane, equiv-top
 include $(TOOLS_DIR)equiv.mk
