@@ -10,6 +10,7 @@ include scripts/scripts.mk
 include derivative/derivative.mk
 include derivative/bench.mk
 include flow/views.mk
+include flow/power.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
