@@ -175,7 +175,11 @@ The derivative's workload power at release 1.2 was 55.09 mW for the lane and
 195.5 mW. The analysis of runs/power.rst found the waste, and each change
 below has its failing case in that analysis. The changes are the
 derivative's own patches under derivative/power/, and the two-lane part is
-unchanged.
+unchanged. Rows P1 to P8 are the lane's and are in the layout. Rows P9 to
+P22 are the top's. They pass the bench, but their layouts failed global
+routing at the ends of the channels between the lanes, so their patches
+are held under derivative/power/held/ and are not applied (the record of
+the power recovery, section 5).
 
 .. list-table::
    :header-rows: 1
