@@ -175,11 +175,13 @@ The derivative's workload power at release 1.2 was 55.09 mW for the lane and
 195.5 mW. The analysis of runs/power.rst found the waste, and each change
 below has its failing case in that analysis. The changes are the
 derivative's own patches under derivative/power/, and the two-lane part is
-unchanged. Rows P1 to P8 are the lane's and are in the layout. Rows P9 to
-P22 are the top's. They pass the bench, but their layouts failed global
-routing at the ends of the channels between the lanes, so their patches
-are held under derivative/power/held/ and are not applied (the record of
-the power recovery, section 5).
+unchanged. Every change passes the bench. Rows P1 to P8 are the lane's,
+which was laid out and measured at 47.04 mW. Rows P9 to P22 are the top's,
+whose layouts failed global routing at the ends of the channels between
+the lanes. The top with the new lane routed but missed timing at the
+lanes' clock and reset pins, so all the patches are held under
+derivative/power/held/ and are not applied until the top closes (the
+record of the power recovery, sections 4 and 5).
 
 .. list-table::
    :header-rows: 1
