@@ -205,3 +205,205 @@ would meet the block's goal. Both are made, because the top's own registers
 are the larger waste of the two. The spare flip-flops (0.97 mW in the lane
 and 2.07 mW at the top) take the clock as well, but they must stay on the
 clock net for a metal-only change, so they are left as they are.
+
+4 Lane fitter3_lane
+===================
+
+4.1 Changes
+-----------
+
+The lane's changes are the patches derivative/power/10_lane_control.patch
+and 15_accumulator_single_read.patch (the design review, section 3, rows P1
+to P8). They gate the lane control's port capture and parameter registers,
+the SRAM wrappers' read registers and the generator's data registers, and
+make the accumulator read each histogram count and curve word once per bin.
+
+4.2 Runs
+--------
+
+Each lane layout was built by the flow from the patched sources and
+measured by the sign-off command's power check alone (`signoff run
+signoff/fitter3_lane.toml --only power`) on its routed database. The flow's
+own estimate (section 6) of L3 is given beside it. L1 was built from commit
+ff0e37e and L3 from commit 70dad0d, whose lane patches are those now held
+under derivative/power/held/; L2 lay between them.
+
+====  =====================================================  ========  ===========
+Run   Change                                                 mW        Est. mW
+====  =====================================================  ========  ===========
+1.2   release 1.2                                            55.09     54.70
+L1    all four patches, with gates on sum_data and           45.04     -
+      bist_rdata
+L2    as L1, sum_data ungated                                46.58     -
+L3    as L2, bist_rdata ungated                              47.04     47.94
+P     release 1.2 with power recovery at global routing      54.71     -
+====  =====================================================  ========  ===========
+
+L1 met the goal by the widest margin but could not be kept. Its gate on
+sum_data moved the lane's sum outputs 0.64 ns later at the slow corner, so
+the top's first layout filled the channels between the lanes with repair
+buffers and failed global routing. Its gate on bist_rdata must open in
+reset, which brought the lane's unregistered rst_n to a gate enable whose
+clock arrives early, and rst_n into the lanes missed by 0.62 ns at the top's
+clock tree stage. L3 keeps both registers clocked and meets the goal by
+2.46 mW. Its layout passed every check of the lane's sign-off run but the
+DRC and LVS decks, which found no GDS because the top's flow was writing
+the lane's GDS again at that moment (the decks' own run follows in section
+5.2).
+
+Run P repaired release 1.2's unchanged lane for power after global routing
+(repair_timing -recover_power 100 with the flow's 0.25 ns setup margin).
+It resized 2,024 cells down and 285 up and kept 0.35 ns of slack, but saved
+only 0.38 mW, so it was not taken into the flow. The stock flow's own power
+recovery step stops on the lane's two timing corners (STA-0103, no scene
+named for report_power).
+
+4.3 Breakdown of L3
+-------------------
+
+The table below compares L3's sign-off power with release 1.2 by unit, made
+by scripts/power_breakdown.py in the same way as section 2.
+
+=================  =====  =====  =======  =====================================
+Unit (mW)          1.2    L3     Saving   Cause
+=================  =====  =====  =======  =====================================
+accumulator        27.00  26.84  0.16     96 delay registers added, gated
+curve buffers      8.89   5.76   3.13     one read per bin, read registers
+                                          gated
+clock tree         7.35   6.46   0.89     leaves below the new gates
+lane control       3.14   1.11   2.03     14 gates, 347 of 508 flops
+generator          2.86   2.24   0.62     data gate open 29% of cycles
+buffers outside    1.72   1.55   0.17
+histogram slots    2.19   1.19   1.00     one read per bin, read registers
+                                          gated
+spare cells        0.97   0.97   0.00     kept on the clock
+response SRAM      0.96   0.92   0.04     read register gated
+total              55.09  47.04  8.05
+=================  =====  =====  =======  =====================================
+
+The curve buffers' enables fell from 52.6% to 35.1% of cycles, the
+histogram slots' from 26.1% to 13.6%. The lane control's 14 gates are open
+in 0.3% of cycles on average. The clock tree has 757 cells against 615, but
+the leaves below closed gates take no power, so the tree's share fell by
+0.89 mW.
+
+5 Top fitter3
+=============
+
+5.1 Register gating at the top
+------------------------------
+
+The top's changes are derivative/power/held/20_sequencer.patch and
+30_output_control.patch (the design review, section 3, rows P9 to P22).
+They put 104 clock gates over 4,100 of the 4,900 flip-flops that section 2
+found clocked in every cycle: the pixel state's trial and accepted
+parameters, the sequencer's sum, word, request and result registers, the
+conversion stages, the result entries, the release tickets, the
+configuration words and counters, the BIST port and read-back, the
+ingest's write registers and the solver's answer capture. Every bench run
+passes with them, and the estimate from release 1.2's instance powers is a
+saving of 27 mW of the top's own 51.96 mW.
+
+None of their layouts passed global routing. The runs are listed below,
+each from the top's placement or clock tree, with the overflow that the
+global router reported at its tightest gcells.
+
+====  ================================================  ===========  =============================
+Run   Change                                            Tightest     Result
+====  ================================================  ===========  =============================
+T1    all four patches                                  -            axil_clk match over 20
+                                                                     buffers
+T2    match limit 32, lane sum_data gate as in L1       507%         overflow at the east end of
+                                                                     the lower channel
+T3    lane as L2                                        347%         as T2
+T4    non-default rule on the upper half of the tree    348%         as T2
+T5    lane as L3                                        345%         upper channel's east end
+T6    both ends of each channel closed over 100 um      308%         as T5
+T7    as T6 without the non-default rule                301%         as T5
+T8    channels closed from the floorplan on             115%         routed, but the clock could
+                                                                     not cross to the ingest
+                                                                     column (6.6 ns latency,
+                                                                     3.3 ns slew, -8 ns setup)
+T9    channels closed after the clock tree, their       197%         249 nets into the upper
+      cells fixed                                                    channel, 178 tracks
+T10   as T9, channel capacity raised by region          203%         137 tracks: the region
+      adjustments                                                    adjustments cut further
+====  ================================================  ===========  =============================
+
+The cause is the gated groups' spread. The registers of one gate sit next
+to their readers across the east column, so the gates' fanouts span boxes
+of up to 900 by 800 um (the sums store's contexts, the accepted
+parameters, each lane's sum registers). The clock tree grew from 1,811 to
+2,219 buffers and from 298 to 452 mm of wire, and twice as many clock and
+repair buffers went into the channels between the lanes, which are entered
+only through their ends. In T9 the upper channel held cells on 249 nets
+against 178 tracks across its end. The tree builder's option to copy clock
+gates was also tried and copied none.
+
+Three different attempts (the tree's non-default rule, closed channel ends
+and channels closed after the tree) left the overflow in place, so the top's
+patches are held back. The top keeps release 1.2's RTL, and the block's
+power falls through the lanes alone (section 5.2). Making the top's gated
+groups local, with one gate for each cluster of registers that sit
+together, is the fix that remains; it needs the gates to be placed and
+cloned with their clusters, which the tree builder does not do.
+
+
+6 The Flow's Estimate
+=====================
+
+`make power-report PART=fitter3 LEVEL=L STAGE=S` estimates a stage's
+workload power in one session of the router (flow/power.mk and
+flow/common/power_report.tcl). One RTL run of `+test=workload` with
+tb/power/power_dump.sv bound into the bench dumps lane 0 and the top's own
+units, and scripts/power_activity.py counts each bit's transitions and
+duty over the whole run. The report sets that activity on every register
+output by its RTL name, every clock gate output, every SRAM and lane pin
+and every input port, and stops when under 98% of the RTL's registers are
+annotated (make power-negative shows it stop). Combinational outputs take
+the chance that their value differs between two cycles, from their Liberty
+function and inputs. An activity run takes about 2 minutes and a report
+10 to 20 s.
+
+6.1 Calibration
+---------------
+
+`make power-calibrate` compared the estimate with release 1.2's sign-off
+figures, on the placed, clock-tree and routed databases of release 1.2's
+build.
+
+=============  ===============  ===============  ===============  ========
+Lane (mW)      3_place          4_cts            6_final          Sign-off
+=============  ===============  ===============  ===============  ========
+Sequential     14.09 (-29.8%)   13.99 (-30.2%)   13.88 (-30.8%)   20.05
+Combinational  21.42 (+24.5%)   23.52 (+36.7%)   22.88 (+33.0%)   17.20
+Clock          0.97 (-86.8%)    7.73 (+4.5%)     7.49 (+1.3%)     7.40
+Macro          10.44 (+0.0%)    10.44 (+0.0%)    10.44 (+0.0%)    10.44
+Total          46.92 (-14.8%)   55.67 (+1.1%)    54.70 (-0.7%)    55.09
+=============  ===============  ===============  ===============  ========
+
+=============  ===============  ===============  ===============  ========
+Top (mW)       3_place          4_cts            6_final          Sign-off
+=============  ===============  ===============  ===============  ========
+Sequential     20.59 (-39.9%)   20.32 (-40.8%)   20.33 (-40.7%)   34.29
+Combinational  5.24 (+86.2%)    5.34 (+89.9%)    5.38 (+91.2%)    2.81
+Clock          0.48 (-96.8%)    15.80 (+6.4%)    15.07 (+1.5%)    14.85
+Top's own      26.31 (-49.4%)   41.46 (-20.2%)   40.78 (-21.5%)   51.96
+=============  ===============  ===============  ===============  ========
+
+The SRAMs agree exactly, since their pins take the RTL's activity. A placed
+layout has no clock tree, so clock and gating changes are judged at 4_cts.
+The flip-flops read 30% to 41% low: the sign-off's figure also holds the
+clock pin's internal power group without a condition on every edge, about
+3.4 uW for a flip-flop clocked in every cycle, so gating is undervalued by
+about half. The combinational cells read 33% to 91% high, because the
+estimate takes each cell's inputs as independent, where the bits of an
+arithmetic datapath are correlated.
+
+6.2 Lane L3
+-----------
+
+The estimate of L3 reads 40.85 mW at placement, 48.51 mW after the clock
+tree and 47.94 mW routed, against the sign-off's 47.04 mW. At 4_cts it fell
+by 7.16 mW from release 1.2's 55.67 mW, close to the 8.05 mW that sign-off
+measured on the routed layouts.

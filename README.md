@@ -94,6 +94,29 @@ checks) and signoff/fitter3.toml (30 checks) in the clean run of release
 of 30 mutants, under the release bar of 26, as at the two-lane tops (see
 Status).
 
+### Power recovery (in progress)
+
+The specification now asks 10% less workload power of the derivative: at
+most 49.5 mW for the lane and 195.5 mW for the block, from release 1.2's
+55.09 mW and 217.23 mW. The analysis, every run and the flow's own power
+estimate (make power-report) are in runs/power.rst. The changes are
+patches under derivative/power/held/ with their rows in the design review,
+section 3, and all of them are held, so the derivative is still release
+1.2's design and release 1.3 has not been made.
+
+- The lane's patches (clock gates on the lane control's registers, the SRAM
+  read registers and the generator's data, and one SRAM read per bin in
+  the accumulator) gave 47.04 mW in the sign-off command's power check of
+  their routed lane (runs/power.rst, section 4). The lane passed every
+  check of its own sign-off run; the DRC and LVS decks ran apart and LVS
+  passed.
+- The top with three such lanes routed, but its sign-off timing missed:
+  the lane view's minimum period is 6.638 ns against the 6.451 ns period,
+  and rst_n into the third lane misses hold by 0.018 ns at the fast corner.
+- The top's own patches (104 clock gates) failed global routing at the
+  ends of the channels between the lanes in ten runs (runs/power.rst,
+  section 5).
+
 ## Targets
 
 The table below compares the specification's targets with the figures
@@ -162,6 +185,11 @@ Open, each listed in signoff/pending or below with its figure:
   release. The release runs of both tops were tried again with the
   same command after its notes on closing were corrected, with the same
   result (runs/signoff_full.rst, section 7.3).
+
+- Workload power of the derivative (two rows in signoff/pending): release
+  1.2's 55.09 mW a lane and 217.23 mW for the block against 49.5 mW and
+  195.5 mW. The held lane patches reach 47.04 mW, but the top does not
+  close timing with them yet, and the top's own gating does not route.
 
 Limits of what was run:
 
