@@ -248,8 +248,8 @@ clock arrives early, and rst_n into the lanes missed by 0.62 ns at the top's
 clock tree stage. L3 keeps both registers clocked and meets the goal by
 2.46 mW. Its layout passed every check of the lane's sign-off run but the
 DRC and LVS decks, which found no GDS because the top's flow was writing
-the lane's GDS again at that moment (the decks' own run follows in section
-5.2).
+the lane's GDS again at that moment. A run of the decks alone then passed
+both (the kit's DRC with its extra rules in 44 minutes, and LVS).
 
 Run P repaired release 1.2's unchanged lane for power after global routing
 (repair_timing -recover_power 100 with the flow's 0.25 ns setup margin).
@@ -407,3 +407,34 @@ The estimate of L3 reads 40.85 mW at placement, 48.51 mW after the clock
 tree and 47.94 mW routed, against the sign-off's 47.04 mW. At 4_cts it fell
 by 7.16 mW from release 1.2's 55.67 mW, close to the 8.05 mW that sign-off
 measured on the routed layouts.
+
+7 Top Timing with the New Lanes
+===============================
+
+With the top's RTL of release 1.2 and three L3 lanes (the lane patches
+applied, the top's held), the top routed on the first run (tightest gcells
+112%), and its sign-off run at the working state of commit 3e2556c passed
+every check but these:
+
+- slack: the lane view's minimum period is 6.638 ns against the 6.451 ns
+  period at all three lanes' clock pins (slow corner), and rst_n into the
+  third lane misses hold by 0.018 ns at the fast corner, in both modes.
+- lvs: the lane's own sign-off run failed its DRC and LVS items (no GDS at
+  that moment, section 4.2), so nothing showed the lane macro clean. The
+  lane's decks then ran apart and passed.
+
+The same run's power check put the top's own cells at 51.90 mW (the sum of
+its power/instances.tsv), against 51.96 mW at release 1.2. It took the
+lanes from their Liberty views alone, since the lane's own run had failed,
+so it printed no block figure that counts the lanes. Counted as the command
+counts a clean lane, the block would read 51.90 + 3 x 47.04 = 193.02 mW,
+under the 195.5 mW goal; this sum was not printed by a sign-off run.
+
+The minimum period comes from the view's session, which times the lane
+with its sign-off SPEF at the slow corner and the constraints it was laid
+out with. Its worst path runs from the accumulator's column register
+through a weak repair inverter (0.231 pF, 0.73 ns slew) into the first
+column multiplier, and misses by 0.187 ns, where the lane's own sign-off
+reported +0.142 ns. Finding which of the two timings differs, and giving
+that path room in the lane's layout, is the next step, with a hold cell on
+rst_n at the third lane's pin by the top's routed repair.

@@ -108,8 +108,8 @@ section 3, and all of them are held, so the derivative is still release
   read registers and the generator's data, and one SRAM read per bin in
   the accumulator) gave 47.04 mW in the sign-off command's power check of
   their routed lane (runs/power.rst, section 4). The lane passed every
-  check of its own sign-off run; the DRC and LVS decks ran apart and LVS
-  passed.
+  check of its own sign-off run, with the DRC and LVS decks run apart
+  because its GDS was being written again at that moment.
 - The top with three such lanes routed, but its sign-off timing missed:
   the lane view's minimum period is 6.638 ns against the 6.451 ns period,
   and rst_n into the third lane misses hold by 0.018 ns at the fast corner.
