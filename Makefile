@@ -11,6 +11,7 @@ include derivative/derivative.mk
 include derivative/bench.mk
 include flow/views.mk
 include flow/power.mk
+include ci.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -19,23 +20,7 @@ CHECKS  := build/checks
 # ===============================================================
 # Continuous integration
 # ===============================================================
-# The test command of the README. It stops at the first failure.
-.PHONY: test
-test: lock model-check solver-bench xcheck bench respin-src respin-bench respin-cross coverage mutants \
-      early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree scan-sim equiv flat-timing \
-      layout-figures respin eco-gates-lane eco-gates-top eco-gates-selftest equiv-rename-selftest fitter3-test
-
-# The three-lane derivative: its sources, bench, cross runs, coverage and
-# mutants, then both levels to GDS with the lane's sign-off extraction
-# ahead of the top, and the project's checks of both levels, with flat
-# timing across both levels.
-DERIVATIVE_TEST_STEPS := xcheck early check-floorplan flow-lane flow-top check-route check-spares check-scan-tree \
-                         scan-sim equiv equiv-negative flat-timing layout-figures check-lane-master
-
-.PHONY: fitter3-test
-fitter3-test: fitter3-bench fitter3-cross fitter3-coverage fitter3-mutants
-	$(MAKE) PART=fitter3 $(DERIVATIVE_TEST_STEPS)
-
+# make test and make fitter3-test run their steps side by side (ci.mk)
 .PHONY: lock
 lock:
 	$(SIGNOFF) validate signoff/fitter.toml
@@ -81,24 +66,29 @@ xcheck:
 	    --top reset_xcheck_tb --seed 1 --threads 2 | tee $(XCHECKS)/xcheck.log
 	tail -1 $(XCHECKS)/xcheck.log | grep -qx "BENCH PASS"
 
+# Sign-off runs of the benches, coverage and mutants take this many cores
+BENCH_THREADS ?= 4
+
 # Lock, design files and every bench run of both levels
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/fitter.toml --only lock,design,bench --out build/signoff/fitter.bench
-	$(SIGNOFF) run signoff/fitter_lane.toml --only lock,design,bench --out build/signoff/fitter_lane.bench
+	$(SIGNOFF) run signoff/fitter.toml --only lock,design,bench --out build/signoff/fitter.bench -j $(BENCH_THREADS)
+	$(SIGNOFF) run signoff/fitter_lane.toml --only lock,design,bench --out build/signoff/fitter_lane.bench -j $(BENCH_THREADS)
 
 # Line and branch coverage of both levels by every bench run
 .PHONY: coverage
 coverage:
-	$(SIGNOFF) run signoff/fitter.toml --only coverage --out build/signoff/fitter.coverage
-	$(SIGNOFF) run signoff/fitter_lane.toml --only coverage --out build/signoff/fitter_lane.coverage
+	$(SIGNOFF) run signoff/fitter.toml --only coverage --out build/signoff/fitter.coverage -j $(BENCH_THREADS)
+	$(SIGNOFF) run signoff/fitter_lane.toml --only coverage --out build/signoff/fitter_lane.coverage -j $(BENCH_THREADS)
 
-# Mutants of both levels, caught by the top's bench. Open misses stand in
-# signoff/pending, which keeps the verdict open rather than failed.
-.PHONY: mutants
-mutants:
-	$(SIGNOFF) run signoff/fitter.toml --only mutants --out build/signoff/fitter.mutants -j 4
-	$(SIGNOFF) run signoff/fitter_lane.toml --only mutants --out build/signoff/fitter_lane.mutants -j 4
+# Mutants of both levels, caught by the top's bench, one level a target.
+# Open misses stand in signoff/pending, which keeps the verdict open
+# rather than failed.
+.PHONY: mutants mutants-fitter mutants-fitter_lane
+mutants: mutants-fitter mutants-fitter_lane
+
+mutants-fitter mutants-fitter_lane: mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out build/signoff/$*.mutants -j $(BENCH_THREADS)
 
 # ===============================================================
 # Sign-off

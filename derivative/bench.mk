@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # bench.mk : bench, coverage, mutants and cross runs of fitter3
 # ---------------------------------------------------------------
-DERIVATIVE_THREADS := 4
+DERIVATIVE_THREADS ?= 4
 DERIVATIVE_CHECKS  := $(DERIVATIVE_BUILD)/checks
 DERIVATIVE_LEVELS  := $(DERIVATIVE) $(DERIVATIVE_LANE)
 BENCH_GROUPS       := lock,design,bench
@@ -42,10 +42,12 @@ $(DERIVATIVE)-coverage: $(DERIVATIVE)-src
 # ===============================================================
 # Mutants
 # ===============================================================
-# Mutants of both levels, caught by the top's bench
-.PHONY: $(DERIVATIVE)-mutants
-$(DERIVATIVE)-mutants: $(DERIVATIVE)-src
-	$(foreach level,$(DERIVATIVE_LEVELS),$(call derivative_run,$(level),mutants,mutants) &&) true
+# Mutants of both levels, caught by the top's bench, one level a target
+.PHONY: $(DERIVATIVE)-mutants $(addprefix mutants-,$(DERIVATIVE_LEVELS))
+$(DERIVATIVE)-mutants: $(addprefix mutants-,$(DERIVATIVE_LEVELS))
+
+$(addprefix mutants-,$(DERIVATIVE_LEVELS)): mutants-%: $(DERIVATIVE)-src
+	$(call derivative_run,$*,mutants,mutants)
 
 # ===============================================================
 # Cross runs
@@ -81,6 +83,6 @@ $(addprefix $(DERIVATIVE)-cross-,$(CROSS_CHANGES)): $(DERIVATIVE)-cross-%: $(DER
 	printf 'include = "signoff/$(DERIVATIVE).limits.toml"\ndesign  = "%s"\n' $(DERIVATIVE_CROSS)/$*/design.json \
 	    > $(DERIVATIVE_CROSS)/$*/$(DERIVATIVE)_cross.toml
 	! $(SIGNOFF) run $(DERIVATIVE_CROSS)/$*/$(DERIVATIVE)_cross.toml --only bench \
-	    --out build/signoff/$(DERIVATIVE)_cross_$* > $(DERIVATIVE_CROSS)/$*/signoff.log 2>&1
+	    --out build/signoff/$(DERIVATIVE)_cross_$* -j $(DERIVATIVE_THREADS) > $(DERIVATIVE_CROSS)/$*/signoff.log 2>&1
 	grep -h -m 3 'BENCH FAIL .*pixel [0-9]* beat [01]: got' build/signoff/$(DERIVATIVE)_cross_$*/bench/run.*.log
 	tail -1 $(DERIVATIVE_CROSS)/$*/signoff.log

@@ -75,14 +75,15 @@ level_dirs = flow/$(1) $(if $(filter fitter3,$(PART)),flow/$(subst fitter3,fitte
 # A rule on $(call sums,FILES) is redone when the content of one of the
 # files changes, whatever their dates. Each checksum file is rewritten
 # only when its checksum changes, and a missing input fails here by name.
+# Make calls of both parts can take the same checksum at once, so each
+# writes a file of its own and renames it over the old one.
 SUMS := $(PROJECT_ROOT)/build/sums
 sums  = $(foreach file,$(1),$(SUMS)$(abspath $(file)).sum)
 
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@test -f /$* || (echo "checksum: input /$* is missing"; false)
-	@sha256sum < /$* | cut -c1-64 > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@sha256sum < /$* | cut -c1-64 > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -358,13 +359,13 @@ check-lane-master: $(TOP_RESULTS)/5_1_grt.odb
 early: early-lane early-top
 
 early-lane: $(LANE_RESULTS)/$(PLACED).def
-	signoff run signoff/$(LANE_NAME).toml --early $< --out build/signoff/$(LANE_NAME).early
+	signoff run signoff/$(LANE_NAME).toml --early $< --out build/signoff/$(LANE_NAME).early -j $(FLOW_THREADS)
 
 # The top's early run reads the lane's timing views, so that paths into
 # and out of the lanes are judged too
 early-top: $(TOP_RESULTS)/$(PLACED).def
 	$(MAKE) lane-timing-views REVISION=base PART=$(PART)
-	signoff run signoff/$(TOP_NAME).toml --early $< --out build/signoff/$(TOP_NAME).early
+	signoff run signoff/$(TOP_NAME).toml --early $< --out build/signoff/$(TOP_NAME).early -j $(FLOW_THREADS)
 
 # ===============================================================
 # Whole levels

@@ -1,0 +1,148 @@
+==========================================
+CI Times
+==========================================
+
+1 Design
+========
+
+Up to release 1.2, make test ran its steps one after another, and the CI run
+of release 1.2 took 109 minutes on the 15-core machine. make test now runs
+the same steps side by side (ci.mk). Each step is one make call on a target
+of the Makefile, declared with its part, the cores it takes and the steps it
+waits for. The script .ci/step holds a pool of 15 cores. Of the steps whose
+steps before them have passed, the first in the order of ci.mk starts when
+its cores are free, and the steps after it wait, so that the sum of the
+steps' cores never exceeds 15. A wide step on the longest path is then never
+passed over by narrow ones. A step's make runs one target at a time, and its
+tools are held to the step's cores by the variables in the table below.
+
+=====================  ==================================================
+Variable               Used by
+=====================  ==================================================
+FLOW_THREADS           synthesis, the stock flow (NUM_CORES), the respin's
+                       change scripts, the early runs, the scan benches'
+                       builds
+PARASITICS_THREADS     the sign-off extraction of each level
+EQUIV_THREADS          the equivalence proofs and their references
+BENCH_THREADS          the bench, coverage and mutant runs of the two-lane
+                       part
+DERIVATIVE_THREADS     the same runs of the derivative and its cross runs
+=====================  ==================================================
+
+The respin's bench and cross runs give the sign-off command no core count,
+so each runs on three cores of its own (taskset). Flat timing keeps its two
+threads, the lane views one.
+
+The layout of a level is split where the next step reads only finished
+files. The lane goes to GDS (lane-finish, with the top's synthesis before
+it), then its views and second GDS merge (flow-lane) and its sign-off
+extraction with its timing views (lane-timing-views) run side by side, and
+the top follows. The checks of a part start once its top is routed, so no
+check starts a layout and no two steps write the same file. The cell models
+of the scan benches are made by a step of their own before the three
+benches. A checksum under
+build/sums can now be taken by both parts at once, so each make call writes
+its own copy before it renames it.
+
+The first step to fail stops the steps that are running, and make starts no
+other. make test then prints the record and the whole log of the failed step,
+and fails. The record, build/ci/times.txt, gives each step's cores, start and
+end from the start of make test, duration, processor seconds and result, and
+each step's output is in build/ci/logs/STEP.log. The last line counts the
+steps, as ``test: 66 passed, 0 failed, 0 skipped``.
+
+2 Steps
+=======
+
+The 66 steps fall into the groups below. The memory figures are the largest
+sum over a step's processes, sampled every 2 s in the two-lane part's run of
+section 3.
+
+===========================  =====  ================================  ======
+Group                        Cores  Waits for                         Memory
+===========================  =====  ================================  ======
+lock, model and unit checks  1-2    nothing                           0.2 GB
+synthesis of a level         1      the part's sources                0.3 GB
+lane-finish                  4, 3   both synthesized netlists         0.8 GB
+flow-lane                    1      lane-finish                       0.6 GB
+lane-timing-views            6, 3   lane-finish                       2.5 GB
+flow-top                     4, 3   flow-lane, and at the derivative  0.8 GB
+                                    its lane-timing-views
+flat-timing                  6, 3   flow-top, lane-timing-views       2.4 GB
+scan cell models             1      the part's sources                0.1 GB
+scan benches                 1      flow-top, the cell models         1.8 GB
+equivalence proofs           2      flow-top                          0.7 GB
+early runs                   2      check-floorplan                   1.0 GB
+other layout checks          1      flow-top                          0.2 GB
+respin                       2      flow-top                          0.8 GB
+spare gate counts            1      respin                            0.2 GB
+mutants, one level a step    4      the part's sources                1.1 GB
+benches, coverage            4      the part's sources                0.9 GB
+cross runs                   3      the part's sources                0.8 GB
+===========================  =====  ================================  ======
+
+Where two core counts are given, the derivative's step takes the first,
+because its steps form the longest path. Six cores let the extraction's six
+timing runs go at once. The derivative's levels are about half as large
+again as the two-lane part's, so no mix of steps on 15 cores comes near the
+48 GB.
+
+3 Times
+=======
+
+The table gives release 1.2's times from its CI log and build folder
+(/var/cache/fitter/ci6), one step after another, in minutes.
+
+==============================================  ========  ==========
+Steps                                           Two-lane  Derivative
+==============================================  ========  ==========
+sources, lock, model, unit and reset checks     0:16      0:18
+bench                                           1:15      1:21
+respin sources and bench                        1:27      --
+cross runs                                      1:04      1:07
+coverage                                        1:17      2:08
+mutants, top and lane                           14:52     19:04
+both levels to GDS with extraction, early runs  14:06     19:11
+routing, spare and scan tree checks             0:16      0:11
+scan benches                                    5:03      7:26
+equivalence proofs                              1:43      2:11
+flat timing with the top's extraction           3:06      6:45
+layout figures, lane master check               0:13      0:29
+respin, spare gate counts, renaming self-test   4:24      --
+total                                           49:02     60:11
+==============================================  ========  ==========
+
+Every step of the two-lane part but the top's mutant run was run with the
+final scripts from a clean build in a clone, on a pool of 4 cores and with
+the machine shared with other runs. All 36 passed in 37 minutes. Some lines
+of that record are shown below.
+
+::
+
+    step                           cores    start      end seconds     cpu  result
+    lane-finish                        3     0:48     4:41     233     430  passed
+    lane-timing-views                  3     4:44     9:20     276     610  passed
+    flow-top                           3     9:22    13:04     222     377  passed
+    flat-timing                        3    15:36    20:33     297     677  passed
+    scan-sim-top                       1    18:03    23:02     299     298  passed
+    early-lane                         2    24:11    26:29     138     187  passed
+    mutants-fitter_lane                4    27:02    31:47     285    1070  passed
+    coverage                           4    35:36    37:14      98     306  passed
+
+No step used more processor time than its cores allow, and the layout steps
+used about two thirds of theirs. A schedule of all 66 steps on 15 cores was
+worked out from these durations and from release 1.2's for the derivative,
+raised by 15 to 100% after the two-lane part's steps. It gives about 32
+minutes. The derivative's chain from its sources to flat timing takes about
+28 of them, and the steps' core-seconds alone need 30, of which the four
+mutant runs are nearly a third.
+
+4 Unchecked
+===========
+
+The whole of make test has not been run with these changes, and neither has
+any step of the derivative other than its sources and its four-state reset
+run. The figures of section 3 for the full run are a schedule, not a
+measurement, and the record of the first CI run replaces them. A sign-off
+run may start a step of several cores while only one of its own cores is
+free, so it can exceed its count for a moment.
