@@ -90,8 +90,8 @@ again as the two-lane part's, so no mix of steps on 15 cores comes near the
 3 Times
 =======
 
-The table gives release 1.2's times from its CI log and build folder
-(/var/cache/fitter/ci6), one step after another, in minutes.
+The table gives release 1.2's times from its CI log and build folder, one
+step after another, in minutes.
 
 ==============================================  ========  ==========
 Steps                                           Two-lane  Derivative
@@ -137,12 +137,34 @@ minutes. The derivative's chain from its sources to flat timing takes about
 28 of them, and the steps' core-seconds alone need 30, of which the four
 mutant runs are nearly a third.
 
-4 Unchecked
-===========
+4 Measured Run
+==============
 
-The whole of make test has not been run with these changes, and neither has
-any step of the derivative other than its sources and its four-state reset
-run. The figures of section 3 for the full run are a schedule, not a
-measurement, and the record of the first CI run replaces them. A sign-off
-run may start a step of several cores while only one of its own cores is
-free, so it can exceed its count for a moment.
+A CI run of a fresh clone of commit d3f14fd, with an empty HOME and the
+lock beside it, ran all 66 steps and passed in 29 minutes (from 02:02:00
+to 02:31:06 UTC on 2026-12-25), against 109 minutes for release 1.2's last
+CI run. Some lines of its record (build/ci/times.txt) are shown below.
+
+::
+
+    step                           cores    start      end seconds     cpu  result
+    lock                               2     0:01     0:10       9      11  passed
+    fitter3-src                        1     0:02     0:19      17      16  passed
+    mutants-fitter                     4     0:07    10:28     621    2393  passed
+    fitter3-lane-finish                4     1:37     5:21     224     464  passed
+    fitter3-lane-timing-views          6     5:27     8:50     203     712  passed
+    fitter3-flow-top                   4     8:52    17:11     499    1171  passed
+    flow-top                           3     8:53    12:59     246     424  passed
+    mutants-fitter3                    4    10:31    24:41     850    2806  passed
+    flat-timing                        3    16:49    21:50     301     675  passed
+    fitter3-flat-timing                6    18:28    23:27     299    1004  passed
+    fitter3-scan-sim-top               1    19:10    25:55     405     404  passed
+    respin-cross                       3    26:47    28:06      79     178  passed
+    coverage                           4    27:23    29:05     102     315  passed
+
+The derivative's layout chain ran as scheduled, and the four mutant runs
+and the scan benches filled the cores around it. A sign-off run may start
+a step of several cores while only one of its own cores is free, so it can
+exceed its count for a moment. The respin's bench and cross runs give the
+sign-off command no thread count in eco/eco.mk, so CI pins them to three
+cores each with taskset.

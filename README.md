@@ -246,8 +246,11 @@ proof reads. It then does the same for the three-lane derivative (make
 fitter3-test): its sources, bench, cross runs, coverage and mutants, both
 levels to GDS with the lane's sign-off extraction ahead of the top, and the
 checks of both levels, flat timing across both levels among them, with the
-lane master check of the top's scripts. A CI run of a fresh clone of commit 4d0ec43 with an
-empty HOME passed in 95 minutes, beside the clean run of release 1.2.
+lane master check of the top's scripts. The 66 steps run side by side on a
+pool of 15 cores, each with its own thread count, and each step's times go
+to build/ci/times.txt (ci.mk, .ci/step). A CI run of a fresh clone of
+commit d3f14fd with an empty HOME passed in 29 minutes (runs/ci_times.rst),
+where release 1.2's took 95 to 109.
 
 `make signoff` runs `make signoff-fitter` and `make signoff-fitter3`, one
 part after the other; either can run alone. `make signoff-fitter` builds both levels, signs off the lane, writes the lane's
