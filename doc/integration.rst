@@ -141,9 +141,12 @@ ring, Metal5 sides              5.0 um wide, along the north and
 The chip's TopMetal2 grid runs east to west over the block and joins the
 straps by TopVia2 wherever a TopMetal2 stripe crosses a strap of its own net,
 so each VDD stripe lands on 39 straps and each VSS stripe on 40, besides the
-two ring sides of its net. The grid's pitch is the chip's choice. The block uses half of the specification's 3%
-static IR drop per rail, so the chip's own grid must keep its share of the
-drop to 1.5% at the block's straps.
+two ring sides of its net. The grid's pitch is the chip's choice. The
+block's static IR drop is held to the specification's 1.5% a level on each
+rail, 3% in all, because the drops of the lane and the top add. At the
+sign-off of release 1.2 the worst drop of both levels added at the lanes'
+supply pins is 0.10% on VDD and 0.09% on VSS, and the worst anywhere in the
+top is 0.27% (Full Sign-off of Both Revisions, sections 3 and 7.2).
 
 4 Clocks and Resets
 ===================

@@ -89,7 +89,7 @@ hist_tready is held low in each of these cases.
 * rst_n is asserted.
 * bist_en is high, or BIST mode is still active.
 * STATUS.RELOAD is set (the response must be loaded first).
-* A result is overdue (section 4.3).
+* A result is overdue, in the cycles given in section 4.3.
 * The beat is a pixel's last beat and the pixel cannot yet be given a fit
   start within 1,400 cycles, or fewer than 256 cycles have passed since the
   previous pixel's last beat.
@@ -152,11 +152,11 @@ res_tready is high. Two results are at least 256 cycles apart.
 
 A result whose release cycle finds res_tready low is overdue. It stays on the
 port with res_tvalid high and leaves at the first cycle in which res_tready is
-high, with LATE set, and LATE counts it. While any result is overdue,
-hist_tready is held low. A fit never stops, so a fit that finishes while the
-release entry of its phase is still occupied keeps its result in the
-sequencer, and its phase takes no new pixel until the entry is free. No result
-is lost or reordered.
+high, with LATE set, and LATE counts it. hist_tready is held low from the
+third cycle after an overdue result's release cycle until its first beat has
+left. A fit never stops, so a fit that finishes while the release entry of its
+phase is still occupied keeps its result in the sequencer, and its phase takes
+no new pixel until the entry is free. No result is lost or reordered.
 
 5 AXI4-Lite Registers
 =====================
@@ -295,8 +295,8 @@ values.
 7.3 After a Reset
 -----------------
 
-Every port accepts a transfer from the first cycle after its reset ends. An
-AXI4-Lite access presented in that cycle is taken and answered normally. A
+An AXI4-Lite access presented in the first cycle after axil_rst_n ends is
+taken at the end of the second axil_clk cycle and answered normally. A
 histogram beat presented in the first cycle after rst_n ends is held until
 STATUS.RELOAD clears.
 
@@ -305,8 +305,10 @@ STATUS.RELOAD clears.
 
 fitter_lane is hardened once and placed LANES times. Its ports are listed
 below. Every input is registered on entry and every output leaves a register,
-and the top registers its side of each port too. Slot offsets count from the
-cycle in which the lane's input register holds cmd_start.
+and the top registers its side of each port too. The clock, scan and test
+ports have no register on either side, and rst_n goes from the block's port
+into the lane's reset loads and SRAM masks without one. Slot offsets count
+from the cycle in which the lane's input register holds cmd_start.
 
 ===============  =====  =====  ====  =================================================
 Port             Dir    Width  Edge  Function

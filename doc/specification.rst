@@ -313,10 +313,11 @@ Their port-level form is in the Lifetime Fitter Interface.
 
 * The assembler keeps res_tready high. The latency is exact only while
   res_tready is high in each result's release cycle. A result that finds it
-  low leaves later, flagged and counted, and hist_tready is held low while
-  any result is overdue. A fit that ends while its phase's release entry is
-  occupied keeps its result in the sequencer, and the phase stays idle, until
-  the entry empties. No result is lost or reordered.
+  low leaves later, flagged and counted, and hist_tready is held low from
+  the third cycle after its release cycle until its first beat has left. A
+  fit that ends while its phase's release entry is occupied keeps its result
+  in the sequencer, and the phase stays idle, until the entry empties. No
+  result is lost or reordered.
 * A pixel ends at hist_tlast or at its 128th beat, whichever comes first.
   Missing bins are zero, beats after a 128th beat without hist_tlast are
   dropped up to the next hist_tlast, and such a pixel is fitted, flagged and
@@ -611,12 +612,15 @@ every port in       period       period
 shift
 ==================  ===========  ============  =========
 
-Every top and lane port is registered on both sides of each boundary. The
-lane's own port budgets give 40% of the period to the top's wires and are
-checked by flat timing. The generator's recursion closes in its two cycles,
-the accumulator's multipliers and the solver's fused multiply-add are
-pipelined to one multiplication stage per cycle, and the sums store and the
-solver sit within one cycle's wire of each other.
+Every top and lane port is registered on both sides of each boundary, except
+the clock, scan and test ports and the two resets. rst_n goes from the block's
+port into the lanes' reset loads and SRAM masks without a register, and
+axil_rst_n masks the AXI4-Lite handshake outputs directly. The lane's own port
+budgets give 40% of the period to the top's wires and are checked by flat
+timing. The generator's recursion closes in its two cycles, the accumulator's
+multipliers and the solver's fused multiply-add are pipelined to one
+multiplication stage per cycle, and the sums store and the solver sit within
+one cycle's wire of each other.
 
 10 Late Changes
 ===============
