@@ -177,6 +177,9 @@ rst_n        clk       8 clk cycles            the core domain, the lanes and
 axil_rst_n   axil_clk  4 axil_clk cycles       the AXI4-Lite interface only
 ===========  ========  ======================  ==============================
 
+rst_n cuts a result whose second beat has not left. Its first beat may then
+have left without res_tlast, and the frame assembler must drop such a beat.
+
 5 Test
 ======
 

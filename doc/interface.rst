@@ -90,10 +90,17 @@ hist_tready is held low in each of these cases.
 * bist_en is high, or BIST mode is still active.
 * STATUS.RELOAD is set (the response must be loaded first).
 * A result is overdue, in the cycles given in section 4.3.
+* The missing bins of a short pixel are being written as zeros (up to 254
+  cycles).
+* The beat is a pixel's first beat, and no lane has both a free histogram slot
+  and a phase that can start a fit within 1,400 cycles, or fewer than three
+  cycles have passed since the previous pixel's last beat.
 * The beat is a pixel's last beat and the pixel cannot yet be given a fit
   start within 1,400 cycles, or fewer than 256 cycles have passed since the
   previous pixel's last beat.
-* No lane has a free histogram slot.
+
+Besides these cases, hist_tready is low only in the first cycle in which a
+beat is offered and in the cycle after each transfer.
 
 A pixel's first beats can therefore be accepted while its last beat waits. The
 sustained rate is one pixel per 8,400/LANES cycles (2,100 cycles at four
@@ -143,20 +150,22 @@ parameters and CHI2 of a pixel with such bins differ between the two.
 
 Results leave in the order in which their pixels' last beats were accepted.
 The first beat of a result is transferred exactly 18,500 cycles after the
-pixel's time stamp, provided res_tready is high in that cycle. res_tvalid is
-low before that cycle. The second beat follows in the next cycle in which
-res_tready is high. Two results are at least 256 cycles apart.
+pixel's time stamp, provided res_tready is high in that cycle and the port
+holds no earlier result. res_tvalid is low before that cycle. The second beat
+follows in the next cycle in which res_tready is high. Two results are at
+least 256 cycles apart.
 
 4.3 Late Results
 ----------------
 
-A result whose release cycle finds res_tready low is overdue. It stays on the
-port with res_tvalid high and leaves at the first cycle in which res_tready is
-high, with LATE set, and LATE counts it. hist_tready is held low from the
-third cycle after an overdue result's release cycle until its first beat has
-left. A fit never stops, so a fit that finishes while the release entry of its
-phase is still occupied keeps its result in the sequencer, and its phase takes
-no new pixel until the entry is free. No result is lost or reordered.
+A result whose first beat has not left by the end of its release cycle is
+overdue. It is sent as soon as the port is free, stays on the port with
+res_tvalid high and leaves at the first cycle in which res_tready is high,
+with LATE set, and LATE counts it. hist_tready is held low from the third
+cycle after an overdue result's release cycle until its first beat has left. A
+fit never stops, so a fit that finishes while the release entry of its phase
+is still occupied keeps its result in the sequencer, and its phase takes no
+new pixel until the entry is free. No result is lost or reordered.
 
 5 AXI4-Lite Registers
 =====================
@@ -164,7 +173,8 @@ no new pixel until the entry is free. No result is lost or reordered.
 5.1 Access Rules
 ----------------
 
-The slave handles one access at a time. A write is taken when both
+The slave handles one access at a time. An access is taken only after the
+answer to the previous one has been taken. A write is taken when both
 s_axil_awvalid and s_axil_wvalid are high, and s_axil_awready and
 s_axil_wready rise together. A read is taken when s_axil_arvalid is high. If a
 read and a write arrive in the same cycle with no access outstanding, the write
@@ -184,16 +194,21 @@ OKAY, at any time. A refused write counts in REFUSED.
 
 The fitter is busy from the first accepted beat of a pixel until that pixel's
 result has left, that is while any pixel is loading, waiting, in fit, held or
-awaiting release. BUSY rises two cycles after the first beat, so the order of
-a write and a pixel's first beat that arrive within two cycles of each other
-is free.
+awaiting release. Beats dropped after a long pixel's end belong to no pixel
+and do not make the fitter busy. A write arrives at the clk edge at which it
+is taken. BUSY rises two cycles after a pixel's first beat and falls within
+two cycles after the second beat of the last result, so the order of a write
+and either beat that arrive within two cycles of each other is free.
 
 5.2 Register Map
 ----------------
 
 The registers are listed below. Fields not shown read as 0. Configuration
 registers keep their value over axil_rst_n and return to their reset value on
-rst_n. Counters are 32 bits, wrap around, and are cleared by rst_n.
+rst_n. Counters are 32 bits, wrap around, and are cleared by rst_n. A read
+returns the value that a register holds just after the edge at which the read
+is taken, and a counter counts each event at the next clk edge (a refused
+write at the edge after it is taken).
 
 =======  ===========  ====  ===========  =====================================================
 Offset   Name         Type  Reset        Content
@@ -238,7 +253,8 @@ D_MIN <= D_MAX and L_MIN <= L_INIT <= L_MAX, and software must keep them so.
 A response write goes to the response SRAM of every lane. STATUS.RELOAD is set
 by rst_n and when BIST mode ends. It clears when words 0 to 255 of the window
 have been written in ascending order with no other response write between
-them. A write to word 0 always starts a new load.
+them. A refused write does not break a load. A write to word 0 always starts a
+new load. The end of BIST mode and rst_n break a load in progress.
 
 6 BIST Port
 ===========
@@ -247,14 +263,16 @@ BIST mode gives the BIST port access to every SRAM. It is entered while
 bist_en is high and the fitter is idle, and hist_tready stays low from the
 cycle bist_en is seen high. STATUS.BIST rises once the SRAMs have been switched
 to their BIST port. An access is a cycle with bist_men high and exactly one of
-bist_wen and bist_ren high. Accesses are ignored while STATUS.BIST is low.
+bist_wen and bist_ren high. Accesses are ignored while bist_en or STATUS.BIST
+is low.
 
 bist_sel selects SRAM (bist_sel mod 6) of lane (bist_sel / 6). In each lane, 0
 to 2 are the histogram slots, 3 is the response and 4 and 5 are the curve
 buffers. The 256x16 SRAMs take bist_wdata[15:0] and return their word in
 bist_rdata[15:0] with the upper bits zero. A select beyond the last lane
 writes nothing and reads 0. Read data appears on bist_rdata six cycles after
-the read's request cycle and holds until the next read's data appears.
+the read's request cycle and holds until the next read's data appears, in and
+out of BIST mode.
 
 bist_en must not rise while a pixel is loading. If it does, hist_tready stays
 low, the loading pixel cannot end, and BIST mode is not entered until bist_en
@@ -276,10 +294,16 @@ Pixels in fit are lost. STATUS.RELOAD is set. rst_n must be held low for at
 least 8 clk cycles.
 
 From the first clk edge at which rst_n is low, hist_tready and res_tvalid are
-low and bist_rdata is 0, until rst_n is released.
+low until rst_n is released, and bist_rdata is 0 until the next read's data
+appears. rst_n cuts a result whose second beat has not left by that edge. Its
+first beat may have left without res_tlast, and the assembler must drop such a
+beat.
+
 The AXI4-Lite side sees a registered copy of rst_n. While that copy is
 asserted, s_axil_awready, s_axil_wready and s_axil_arready are low, and an
 access already taken is answered with SLVERR (and rdata 0) without being done.
+A write answered OKAY within four clk cycles before rst_n falls may be lost
+with the reset.
 
 7.2 AXI4-Lite Reset
 -------------------
