@@ -87,7 +87,9 @@ Every pixel that is ended in either way counts in FRAMING.
 hist_tready is held low in each of these cases.
 
 * rst_n is asserted.
-* bist_en is high, or BIST mode is still active.
+* bist_en is high (from the clk edge at which it is first sampled high), or
+  BIST mode is still active. A pixel whose first beat is taken at that edge
+  still loads to its end (section 6).
 * STATUS.RELOAD is set (the response must be loaded first).
 * A result is overdue, in the cycles given in section 4.3.
 * The missing bins of a short pixel are being written as zeros (up to 254
@@ -260,11 +262,14 @@ new load. The end of BIST mode and rst_n break a load in progress.
 ===========
 
 BIST mode gives the BIST port access to every SRAM. It is entered while
-bist_en is high and the fitter is idle, and hist_tready stays low from the
-cycle bist_en is seen high. STATUS.BIST rises once the SRAMs have been switched
-to their BIST port. An access is a cycle with bist_men high and exactly one of
-bist_wen and bist_ren high. Accesses are ignored while bist_en or STATUS.BIST
-is low.
+bist_en is high and the fitter is idle. hist_tready is low from the clk edge
+at which bist_en is first sampled high, so no beat is taken at a later edge
+while bist_en stays high. The exception is a pixel whose first beat is taken
+at that same edge. It loads to its end, its later beats being taken as usual,
+and BIST mode is entered once the fitter is idle. STATUS.BIST rises once the
+SRAMs have been switched to their BIST port. An access is a cycle with
+bist_men high and exactly one of bist_wen and bist_ren high. Accesses are
+ignored while bist_en or STATUS.BIST is low.
 
 bist_sel selects SRAM (bist_sel mod 6) of lane (bist_sel / 6). In each lane, 0
 to 2 are the histogram slots, 3 is the response and 4 and 5 are the curve
@@ -274,10 +279,11 @@ writes nothing and reads 0. Read data appears on bist_rdata six cycles after
 the read's request cycle and holds until the next read's data appears, in and
 out of BIST mode.
 
-bist_en must not rise while a pixel is loading. If it does, hist_tready stays
-low, the loading pixel cannot end, and BIST mode is not entered until bist_en
-falls again, after which the pixel's remaining beats are taken. Pixels already
-in fit complete normally while bist_en is high.
+bist_en must not rise while a pixel whose first beat was taken at an earlier
+edge is loading. If it does, hist_tready stays low, the loading pixel cannot
+end and BIST mode is not entered while bist_en stays high. Once bist_en falls,
+the pixel's remaining beats are taken. Pixels already in fit complete normally
+while bist_en is high.
 
 BIST mode ends when bist_en is low. STATUS.BIST then falls, STATUS.RELOAD is
 set, and the fitter takes pixels again once the response has been reloaded.
@@ -293,11 +299,12 @@ result output, configuration registers and counters, and ends BIST mode.
 Pixels in fit are lost. STATUS.RELOAD is set. rst_n must be held low for at
 least 8 clk cycles.
 
-From the first clk edge at which rst_n is low, hist_tready and res_tvalid are
-low until rst_n is released, and bist_rdata is 0 until the next read's data
-appears. rst_n cuts a result whose second beat has not left by that edge. Its
-first beat may have left without res_tlast, and the assembler must drop such a
-beat.
+hist_tready is low in every cycle in which rst_n is low, so no beat is taken
+at an edge at which rst_n is low. From the first clk edge at which rst_n is
+low, res_tvalid is low until rst_n is released, and bist_rdata is 0 until the
+next read's data appears. rst_n cuts a result whose second beat has not left
+by that edge. Its first beat may have left without res_tlast, and the
+assembler must drop such a beat.
 
 The AXI4-Lite side sees a registered copy of rst_n. While that copy is
 asserted, s_axil_awready, s_axil_wready and s_axil_arready are low, and an

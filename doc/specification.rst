@@ -614,13 +614,13 @@ shift
 
 Every top and lane port is registered on both sides of each boundary, except
 the clock, scan and test ports and the two resets. rst_n goes from the block's
-port into the lanes' reset loads and SRAM masks without a register, and
-axil_rst_n masks the AXI4-Lite handshake outputs directly. The lane's own port
-budgets give 40% of the period to the top's wires and are checked by flat
-timing. The generator's recursion closes in its two cycles, the accumulator's
-multipliers and the solver's fused multiply-add are pipelined to one
-multiplication stage per cycle, and the sums store and the solver sit within
-one cycle's wire of each other.
+port to hist_tready and into the lanes' reset loads and SRAM masks without a
+register, and axil_rst_n masks the AXI4-Lite handshake outputs directly. The
+lane's own port budgets give 40% of the period to the top's wires and are
+checked by flat timing. The generator's recursion closes in its two cycles,
+the accumulator's multipliers and the solver's fused multiply-add are
+pipelined to one multiplication stage per cycle, and the sums store and the
+solver sit within one cycle's wire of each other.
 
 10 Late Changes
 ===============
