@@ -886,6 +886,56 @@ module fitter_tb;
   end
 
   // ---------------------------------------------------------------
+  // Edge probe
+  // ---------------------------------------------------------------
+
+  // Once armed, the probe keeps the port as sampled at the first edge with
+  // bist_en high or rst_n low, and counts the beats taken at later edges
+  // while bist_en stays high. The single-edge tests judge from it, with no
+  // output lag allowed.
+  bit     probe_armed       = 1'b0;
+  longint probe_edge        = NEVER;
+  logic   probe_valid;
+  logic   probe_ready;
+  int     probe_beat;
+  int     probe_taken       = 0;
+  longint probe_taken_edge;
+  int     probe_taken_first;
+  int     probe_taken_last;
+
+  always @(posedge clk) begin
+    if (probe_armed && probe_edge == NEVER) begin
+      if (bist_en === 1'b1 || rst_n === 1'b0) begin
+        probe_edge  = cycle;
+        probe_valid = hist_tvalid;
+        probe_ready = hist_tready;
+        probe_beat  = source_next;
+      end
+    end else if (probe_armed && bist_en === 1'b1 && rst_n === 1'b1 && hist_tvalid === 1'b1 && hist_tready === 1'b1) begin
+      if (probe_taken == 0) begin
+        probe_taken_edge  = cycle;
+        probe_taken_first = source_next;
+      end
+      probe_taken++;
+      probe_taken_last = source_next;
+    end
+  end
+
+  task automatic arm_probe();
+    probe_edge  = NEVER;
+    probe_taken = 0;
+    probe_armed = 1'b1;
+  endtask
+
+  task automatic wait_probe_edge(input string what);
+    longint deadline;
+    deadline = cycle + 16;
+    wait (probe_edge != NEVER || cycle > deadline);
+    if (probe_edge == NEVER)
+      fail({what, ": no edge seen by the probe"});
+  endtask
+
+  // ---------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------
 
@@ -1677,6 +1727,62 @@ module fitter_tb;
     check_reset_values("after both resets");
 
     resets_in_fit(first_pixels);
+    reset_with_offered_beat();
+  endtask
+
+  // ---------------------------------------------------------------
+  // rst_n against a beat
+  // ---------------------------------------------------------------
+
+  // rst_n falls in the cycle in which hist_tready rises for a waiting
+  // beat, and no beat may be handed over at the edge that ends it. The
+  // waits start from a falling edge, so that they resume at the rise and
+  // never on a value that the same rising edge is about to change.
+  task automatic reset_with_offered_beat();
+    int     beat;
+    longint deadline;
+
+    configure_case(1'b0);
+    load_response(1'b0);
+    @(posedge clk);
+    send_pixels(0, 1);
+    wait (source_jump < 0);
+    @(negedge clk);
+    wait_beat(pixel_first[0] + 40, 4 * PIXEL_BEATS);
+    @(negedge clk);
+    deadline = cycle + 16;
+    wait (hist_tready === 1'b0);
+    wait (hist_tready === 1'b1 || cycle > deadline);
+    if (hist_tready !== 1'b1 || hist_tvalid !== 1'b1)
+      fail($sformatf("rst_n with an offered beat: hist_tready %b and hist_tvalid %b before the reset",
+                     hist_tready, hist_tvalid));
+    beat = source_next;
+    arm_probe();
+    rst_n       <= #DRIVE_DELAY 1'b0;
+    source_drop <= #DRIVE_DELAY 1'b1;
+    wait_probe_edge("rst_n with an offered beat");
+    probe_armed = 1'b0;
+    $display("resets: rst_n first low at edge %0d, beat %0d offered with hist_tready high from edge %0d, %s %b",
+             probe_edge, beat, probe_edge - 1, "hist_tready at the edge", probe_ready);
+    if (probe_valid !== 1'b1 || probe_beat != beat)
+      fail($sformatf("rst_n with an offered beat: edge %0d holds beat %0d with hist_tvalid %b, expected beat %0d",
+                     probe_edge, probe_beat, probe_valid, beat));
+    if (probe_ready !== 1'b0)
+      fail($sformatf("hist_tready %b at edge %0d, the first with rst_n low: beat %0d handed over to the reset",
+                     probe_ready, probe_edge, beat));
+    @(negedge clk);
+    repeat (CORE_RESET_MIN - 1) @(posedge clk);
+    rst_n <= #DRIVE_DELAY 1'b1;
+    check_reset_values("after rst_n with an offered beat");
+
+    // a whole pixel after the reset
+    configure_case(1'b0);
+    load_response(1'b0);
+    run_pixels(0, 1, 1'b0);
+    wait_idle("after rst_n with an offered beat");
+    check_counters("after rst_n with an offered beat");
+    if (model_results != 1)
+      fail($sformatf("%0d results after rst_n with an offered beat, expected 1", model_results));
   endtask
 
   // ---------------------------------------------------------------
@@ -2025,6 +2131,121 @@ module fitter_tb;
     check_status(STATUS_RELOAD, "after the idle check");
   endtask
 
+  // BIST mode follows an idle fitter within ten cycles. The rest of the
+  // bound covers the STATUS polling and its reads.
+  localparam int BIST_ENTRY = 256;
+
+  // bist_en is driven in the cycle in which the first beat appears, so
+  // that both are first sampled high at the probe's edge. The wait starts
+  // from a falling edge, so that it resumes at the beat's rising edge.
+  task automatic bist_with_offered_beat(input int pixel);
+    logic [31:0] value;
+    longint      deadline;
+
+    check_status(32'h0, "before bist_en with an offered first beat");
+    @(negedge clk);
+    arm_probe();
+    deadline = cycle + 16;
+    send_pixels(pixel, 1);
+    wait (hist_tvalid === 1'b1 || cycle > deadline);
+    bist_en <= #DRIVE_DELAY 1'b1;
+    wait_probe_edge("bist_en with an offered first beat");
+    bist_block_from = probe_edge + 1 + OUTPUT_LAG;
+    $display("bist: bist_en first high at edge %0d, beat %0d offered for the first time, hist_tready %b",
+             probe_edge, probe_beat, probe_ready);
+    if (probe_valid !== 1'b1 || probe_ready !== 1'b0 || probe_beat != pixel_first[pixel])
+      fail($sformatf("bist_en with an offered first beat: edge %0d holds beat %0d, hist_tvalid %b, hist_tready %b",
+                     probe_edge, probe_beat, probe_valid, probe_ready));
+
+    // BIST mode with the beat held
+    wait_status_bit(STATUS_BIST, 1'b1, BIST_ENTRY, "BIST mode not entered after bist_en with an offered first beat");
+    read_register(REG_STATUS, value, OKAY);
+    repeat (64) @(posedge clk);
+    if (value[1]) begin
+      bist_leave("BIST mode not left after bist_en with an offered first beat");
+      check_status(STATUS_RELOAD, "after bist_en with an offered first beat");
+    end else begin
+      @(posedge clk);
+      bist_en         <= #DRIVE_DELAY 1'b0;
+      bist_block_from = NEVER;
+    end
+    probe_armed = 1'b0;
+    if (probe_taken != 0)
+      fail($sformatf("beat %0d taken at edge %0d, %0d after bist_en was first sampled high with it, %0d taken %s",
+                     probe_taken_first, probe_taken_edge, probe_taken_edge - probe_edge, probe_taken,
+                     "with bist_en high"));
+
+    if (reload_model)
+      load_response(1'b0);
+    wait_results(LATENCY + 4000);
+    wait_idle("after bist_en with an offered first beat");
+    check_counters("after bist_en with an offered first beat");
+  endtask
+
+  // bist_en is driven in the cycle in which hist_tready rises for a first
+  // beat, so that it is first sampled high at the edge that takes the beat.
+  // The next pixel's first beat waits on the port behind it.
+  task automatic bist_with_taken_beat(input int pixel);
+    logic [31:0] value;
+    int          beats;
+    bit          loaded;
+    longint      deadline;
+
+    beats = pixel_first[pixel + 1] - pixel_first[pixel];
+    check_status(32'h0, "before bist_en with a taken first beat");
+    @(negedge clk);
+    arm_probe();
+    deadline = cycle + 16;
+    send_pixels(pixel, 2);
+    wait (hist_tready === 1'b1 || cycle > deadline);
+    bist_en <= #DRIVE_DELAY 1'b1;
+    wait_probe_edge("bist_en with a taken first beat");
+    $display("bist: bist_en first high at edge %0d, beat %0d offered with hist_tready %b",
+             probe_edge, probe_beat, probe_ready);
+    if (probe_valid !== 1'b1 || probe_ready !== 1'b1 || probe_beat != pixel_first[pixel])
+      fail($sformatf("bist_en with a taken first beat: edge %0d holds beat %0d, hist_tvalid %b, hist_tready %b",
+                     probe_edge, probe_beat, probe_valid, probe_ready));
+
+    // the pixel loads to its end
+    deadline = probe_edge + 4 * beats;
+    wait (source_next >= pixel_first[pixel + 1] || cycle > deadline);
+    loaded = source_next >= pixel_first[pixel + 1];
+    if (!loaded || probe_taken != beats - 1)
+      fail($sformatf("pixel %0d: %0d of its %0d beats taken in %0d cycles from the edge of its first beat %s",
+                     pixel, probe_taken + 1, beats, 4 * beats, "with bist_en high"));
+    if (loaded)
+      bist_block_from = cycle + 1 + OUTPUT_LAG;
+
+    // BIST mode once the result has left
+    deadline = (loaded ? last_stamp_edge : deadline) + LATENCY + BIST_ENTRY;
+    wait_status_bit(STATUS_BIST, 1'b1, int'(deadline - cycle),
+                    "BIST mode not entered after the pixel of a taken first beat");
+    read_register(REG_STATUS, value, OKAY);
+    if (value[1] && (pending_count != 0 || result_state != 0))
+      fail($sformatf("pixel %0d: BIST mode entered before its result left", pixel));
+    repeat (64) @(posedge clk);
+    if (loaded && !(hist_tvalid === 1'b1 && source_next == pixel_first[pixel + 1]))
+      fail($sformatf("pixel %0d: its first beat not waiting on the port with bist_en high", pixel + 1));
+    if (value[1]) begin
+      bist_leave("BIST mode not left after the pixel of a taken first beat");
+      check_status(STATUS_RELOAD, "after the pixel of a taken first beat");
+    end else begin
+      @(posedge clk);
+      bist_en         <= #DRIVE_DELAY 1'b0;
+      bist_block_from = NEVER;
+    end
+    probe_armed = 1'b0;
+    if (probe_taken > 0 && probe_taken_last >= pixel_first[pixel + 1])
+      fail($sformatf("beats %0d to %0d taken with bist_en high after the pixel of a taken first beat",
+                     pixel_first[pixel + 1], probe_taken_last));
+
+    if (reload_model)
+      load_response(1'b0);
+    wait_results(2 * LATENCY + 8000);
+    wait_idle("after bist_en with a taken first beat");
+    check_counters("after bist_en with a taken first beat");
+  endtask
+
   task automatic test_bist();
     int count;
 
@@ -2093,6 +2314,10 @@ module fitter_tb;
     check_counters("after BIST");
     if (model_results != count)
       fail($sformatf("%0d results, expected %0d", model_results, count));
+
+    // bist_en first sampled high with a pixel's first beat
+    bist_with_offered_beat(0);
+    bist_with_taken_beat(1);
 
     bist_idle_sessions();
     check_counters("after the idle BIST sessions");
