@@ -38,9 +38,9 @@ module bist_access #(
   // ===============================================================
   // Timing
   // ===============================================================
-  // The ingest can still take a beat in the cycle that bist_request
-  // rises, and busy shows it two cycles later. SETTLE_CYCLES waits one
-  // cycle more than that before busy is trusted.
+  // The ingest can still take a first beat at the edge at which
+  // bist_request rises, and busy shows its pixel two cycles later.
+  // SETTLE_CYCLES waits one cycle more than that before busy is trusted.
   // A lane passes BIST accesses again three cycles after its input
   // register holds the new bist_en (one wrapper quiet cycle, the switch,
   // a second quiet cycle). An access reaches the wrapper two cycles

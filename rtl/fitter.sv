@@ -165,6 +165,8 @@ module fitter
     .hist_tlast        (hist_tlast),
     .hist_tready       (hist_tready),
     .hist_block        (hist_block),
+    .bist_en           (bist_en),
+    .bist_request      (bist_request),
     .hist_wr_valid     (hist_wr_valid),
     .hist_wr_slot      (hist_wr_slot),
     .hist_wr_addr      (hist_wr_addr),

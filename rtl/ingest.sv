@@ -16,6 +16,8 @@ module ingest
   input  logic                   hist_tlast,
   output logic                   hist_tready,
   input  logic                   hist_block,
+  input  logic                   bist_en,
+  input  logic                   bist_request,
 
   // lane histogram writes
   output logic [LANES-1:0]       hist_wr_valid,
@@ -58,6 +60,8 @@ module ingest
   logic                  pixel_open;
   logic                  dropping;
   logic                  filling;
+  logic                  bist_pass;
+  logic                  bist_hold;
   logic [6:0]            beat;
   logic [2:0]            lane;
   logic [1:0]            slot;
@@ -94,9 +98,10 @@ module ingest
   assign select_id  = select_lane[LANE_INDEX-1:0];
   assign release_id = slot_release_lane[LANE_INDEX-1:0];
 
-  // hist_tready leaves a register. It rises only for a beat already seen
-  // on the port, whose hist_tlast is then stable, so a last beat is
-  // taken only when its fit start is known to fit the window.
+  // hist_tready leaves a register, masked only by rst_n. It rises only
+  // for a beat already seen on the port, whose hist_tlast is then stable,
+  // so a last beat is taken only when its fit start is known to fit the
+  // window.
   assign transfer      = tready && hist_tvalid;
   assign beat_last     = hist_tlast || beat == 7'(LAST_BEAT);
   assign gap_open      = gap == 8'(RELEASE_GAP - 1);
@@ -116,9 +121,14 @@ module ingest
     end
   end
 
+  // bist_en holds the port from the edge at which it is first sampled
+  // high. A first beat already offered is taken at that edge, and its
+  // pixel loads to its end so that the fitter can go idle for BIST.
+  assign bist_hold = (bist_en || bist_request) && !bist_pass;
+
   always_comb begin
     accept_next = 1'b0;
-    if (hist_tvalid && !transfer && !hist_block && !filling) begin
+    if (hist_tvalid && !transfer && !hist_block && !bist_hold && !filling) begin
       if (dropping) begin
         accept_next = 1'b1;
       end else if (!pixel_open) begin
@@ -147,7 +157,9 @@ module ingest
     end
   end
 
-  assign hist_tready = tready;
+  // rst_n masks the port directly, so that no beat is handed over at
+  // the edge that resets the ingest
+  assign hist_tready = tready && rst_n;
 
   // ---------------------------------------------------------------
   // Pixel framing
@@ -162,6 +174,7 @@ module ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pixel_open <= 1'b0;
+      bist_pass  <= 1'b0;
       dropping   <= 1'b0;
       beat       <= '0;
       lane       <= '0;
@@ -169,6 +182,12 @@ module ingest
       gap        <= 8'(RELEASE_GAP - 1);
     end else begin
       pixel_open <= (pixel_open || pixel_first) && !pixel_last;
+
+      if (pixel_first && bist_en && !bist_request) begin
+        bist_pass <= !pixel_last;
+      end else if (pixel_last) begin
+        bist_pass <= 1'b0;
+      end
 
       if (pixel_last && !hist_tlast) begin
         dropping <= 1'b1;

@@ -205,7 +205,7 @@ module register_file
   end
 
   // ingest gating
-  assign hist_block = reload || bist_request || bist_active || overdue;
+  assign hist_block = reload || bist_active || overdue;
 
   // ===============================================================
   // Counters
