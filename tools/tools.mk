@@ -30,6 +30,9 @@ PNR_RUN := $(PNR_EXE) -no_init -exit
 # Hook after detailed routing, with the tool's own routed repair
 export PNR_POST_ROUTE_HOOK := $(abspath $(TOOLS_DIR))/hooks/post_route.tcl
 
+# Layer range of single nets, for the flow's own long chains
+export PNR_NET_LAYERS_HOOK := $(abspath $(TOOLS_DIR))/hooks/net_layers.tcl
+
 # ===============================================================
 # Simulation and equivalence
 # ===============================================================
