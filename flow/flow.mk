@@ -334,8 +334,9 @@ check-route: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 # database that the flow hands to its step, must stop with its message
 LANE_MASTER_CHECK := $(FLOW_BUILD)/lane_master_check
 LANE_MASTER_WRONG := no_such_lane
-lane_master_stages := macros.tcl:2_1_floorplan regions.tcl:2_1_floorplan pdn.tcl:2_3_floorplan_tapcell \
-                      lane_straps.tcl:2_4_floorplan_pdn reset_trunk.tcl:3_2_place_iop lane_antennas.tcl:5_1_grt
+lane_master_stages := pins.tcl:2_1_floorplan macros.tcl:2_1_floorplan regions.tcl:2_1_floorplan \
+                      pdn.tcl:2_3_floorplan_tapcell lane_straps.tcl:2_4_floorplan_pdn reset_trunk.tcl:3_2_place_iop \
+                      ready_mask.tcl:3_2_place_iop lane_antennas.tcl:5_1_grt
 LANE_MASTER_MESSAGE := no instance of the lane master $(LANE_MASTER_WRONG)\|no rst_n pin on an instance of the lane master $(LANE_MASTER_WRONG)
 
 .PHONY: check-lane-master
@@ -351,7 +352,7 @@ check-lane-master: $(TOP_RESULTS)/5_1_grt.odb
 	$(foreach entry,$(lane_master_stages),\
 	    ! env $$(sed -n 's/^export \(TOP_[A-Z_]*COLUMN\|TOP_[A-Z_]*CHANNEL\) *= *\([0-9.]*\)$$/\1=\2/p' $(OUTLINE)) \
 	        LANE_MASTER=$(LANE_MASTER_WRONG) CHECK_ODB=$(TOP_RESULTS)/$(lastword $(subst :, ,$(entry))).odb \
-	        CHECK_SCRIPT=$(abspath $(firstword $(wildcard $(addsuffix /$(firstword $(subst :, ,$(entry))),$(call level_dirs,$(TOP_NAME)))))) \
+	        CHECK_SCRIPT=$(abspath $(firstword $(wildcard $(addsuffix /$(firstword $(subst :, ,$(entry))),$(call level_dirs,$(TOP_NAME)) flow/common)))) \
 	        $(PNR_RUN) flow/common/source_check.tcl > $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log 2>&1 && \
 	    grep "^source_check:" $(LANE_MASTER_CHECK)/$(firstword $(subst :, ,$(entry))).log | grep "$(LANE_MASTER_MESSAGE)" &&) true
 

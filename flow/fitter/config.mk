@@ -42,6 +42,10 @@ export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/routing.tcl
 export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
+
+# rst_n at the west end of its edge, nearest the lanes' reset pins and
+# the channel that its chain to hist_tready takes
+export TOP_RESET_PIN_SPAN   = 20
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export MACRO_PLACE_HALO     = 6 6
