@@ -13,6 +13,12 @@ create_clock -name axil_clk -period 12.902 [get_ports axil_clk]
 set_clock_uncertainty -setup 0.19 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The chip may deliver axil_clk up to 0.15 ns before or after clk at the
+# pins, so the paths between the two get that much more hold margin here.
+# Sign-off times them with the skew by the skew check.
+set_clock_uncertainty -hold 0.20 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.20 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
