@@ -101,7 +101,7 @@ mutants-fitter mutants-fitter_lane: mutants-%:
 # Every step runs even when one before it fails, and the target fails at
 # the end. Each sign-off run records its figures in runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
-REVISION_STEPS  := flat-timing clock-report ir-sum
+REVISION_STEPS  := flat-timing clock-report clock-skew clock-skew-broken ir-sum
 SIGNOFF_STEPS   := layout-figures check-route check-spares check-scan-tree scan-sim xcheck equiv
 RESPIN_STEPS    := eco-gates-lane eco-gates-top eco-gates-selftest xor-lane xor-top equiv-respin
 VIEW_STEPS      := views check-views

@@ -69,6 +69,30 @@ clock-report: $(FLAT_RECORDS)
 	    grep -q "^clock_report: .* written" $(REVISION_REPORTS)/clock_report_$(corner).log || status=1;) \
 	exit $$status
 
+# Skew between clk and axil_clk at the pins, of either sign, on the
+# crossing paths inside the block. SKEW_NS is the skew that the
+# integration notes allow. The broken run states a skew past the margin
+# and must fail.
+SKEW_NS        ?= 0.15
+SKEW_BROKEN_NS := 20
+skew_run = $(call flat_env,func,$(1)) SKEW_NS=$(2) SKEW_REPORT=$(REVISION_REPORTS)/clock_skew_$(1)$(3).txt \
+           $(PNR_RUN) -threads $(FLAT_THREADS) scripts/clock_skew.tcl > $(REVISION_REPORTS)/clock_skew_$(1)$(3).log 2>&1
+
+.PHONY: clock-skew clock-skew-broken
+clock-skew: $(FLAT_RECORDS)
+	mkdir -p $(REVISION_REPORTS)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),\
+	    $(call skew_run,$(corner),$(SKEW_NS)) || status=1; \
+	    grep -h "^clock_skew:\|^flat_timing:" $(REVISION_REPORTS)/clock_skew_$(corner).log; \
+	    grep -q "^clock_skew: PASS" $(REVISION_REPORTS)/clock_skew_$(corner).log || status=1;) \
+	exit $$status
+
+clock-skew-broken: $(FLAT_RECORDS)
+	mkdir -p $(REVISION_REPORTS)
+	! $(call skew_run,slow,$(SKEW_BROKEN_NS),_broken)
+	grep "^flat_timing: FAIL negative slack with the stated skew" $(REVISION_REPORTS)/clock_skew_slow_broken.log
+
 # ===============================================================
 # IR drop
 # ===============================================================
