@@ -13,10 +13,11 @@ source $::env(ECO_ROUTING_TCL)
 
 global_route -start_incremental
 
+# Tie cells of a register's reset pin take the register's name too
 proc find_register {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[regexp $pattern [$inst getName]]} {
+        if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -40,52 +41,130 @@ proc input_nets {inst} {
 set data_register    [find_register {^u_result/res_tdata\\?\[62\\?\]}]
 set clamped_register [find_register {^u_result/count_clamped}]
 set result_register  [find_register {^u_result/count_result}]
-
-# Base next value of bit 62: NAND3 of the two beat-0 selects and the
-# hold term NAND2(Q, hold)
+set valid_register   [find_register {^u_result/res_tvalid}]
+set last_register    [find_register {^u_result/res_tlast}]
 set data_q    [pin_net $data_register Q]
 set data_next [pin_net $data_register D]
+
+# Base next value of bit 62: a NAND3 of the two beat-0 selects and the
+# hold term NAND2(Q, hold)
+set data_cell [[driver_of $data_next] getInst]
+if {![string match sg13g2_nand3_* [[$data_cell getMaster] getName]]} {
+    error "change2: [$data_next getName] is driven by [[$data_cell getMaster] getName], a NAND3 is expected"
+}
 set hold ""
-foreach net [input_nets [[driver_of $data_next] getInst]] {
+set load_nets {}
+foreach net [input_nets $data_cell] {
     set gate [[driver_of $net] getInst]
     set inputs [input_nets $gate]
-    if {[[$gate getMaster] getName] eq "sg13g2_nand2_1" && $data_q in $inputs} {
+    if {[string match sg13g2_nand2_* [[$gate getMaster] getName]] && $data_q in $inputs} {
         set hold [lindex [lsearch -all -inline -not -exact $inputs $data_q] 0]
-    }
-}
-if {$hold eq ""} {
-    error "change2: no hold term on [$data_next getName]"
-}
-
-# The hold net is the inverse of first_load | first_done, by an inverter
-# after a NAND2 of !first_done and !first_load. !first_done also gates
-# the result count, which tells the two inputs apart.
-set hold_source [[driver_of $hold] getInst]
-while {[[$hold_source getMaster] getName] ni {sg13g2_nand2_1 sg13g2_nand2_2}} {
-    set hold_source [[driver_of [lindex [input_nets $hold_source] 0]] getInst]
-}
-set result_inputs [input_nets [[driver_of [pin_net $result_register D]] getInst]]
-set not_first_done ""
-set not_first_load ""
-foreach net [input_nets $hold_source] {
-    if {$net in $result_inputs} {
-        set not_first_done $net
     } else {
-        set not_first_load $net
+        lappend load_nets $net
     }
 }
-if {$not_first_done eq "" || $not_first_load eq ""} {
-    error "change2: no !first_done and !first_load beside [$hold_source getName]"
+if {$hold eq "" || [llength $load_nets] != 2} {
+    error "change2: no hold term and two beat-0 selects on [$data_next getName]"
 }
 
-# The clamped count takes first_done & entry_clamp[head_id] from an
-# A21OI whose A inputs are the two inverted halves of the entry select
-set clamp_gate [[driver_of [pin_net $clamped_register D]] getInst]
-if {[[$clamp_gate getMaster] getName] ne "sg13g2_a21oi_1"} {
-    error "change2: count_clamped is driven by [[$clamp_gate getMaster] getName]"
+# A net through buffers and inverters back to its first other driver,
+# with the number of inversions on the way
+proc trace_back {net} {
+    set inversions 0
+    while 1 {
+        set inst [[driver_of $net] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [lindex [input_nets $inst] 0]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set net [lindex [input_nets $inst] 0]
+            incr inversions
+        } else {
+            return [list $net $inversions]
+        }
+    }
 }
-set clamp_low  [pin_net $clamp_gate A1]
-set clamp_high [pin_net $clamp_gate A2]
+
+# Inversions from a net back through buffers and inverters to a target
+# net, or -1 where the target is not on the way
+proc trace_to {net target} {
+    set inversions 0
+    while {[$net getName] ne [$target getName]} {
+        set inst [[driver_of $net] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return -1
+        }
+        set net [lindex [input_nets $inst] 0]
+    }
+    return $inversions
+}
+
+# Output of a two-input cell, with each input pin named by its value
+proc cell_value {master values} {
+    set a   [expr {[dict exists $values A] ? [dict get $values A] : ![dict get $values A_N]}]
+    set b   [expr {[dict exists $values B] ? [dict get $values B] : ![dict get $values B_N]}]
+    switch -glob $master {
+        sg13g2_and2_*  { return [expr {$a && $b}] }
+        sg13g2_nand2_* { return [expr {!($a && $b)}] }
+        sg13g2_nand2b_* { return [expr {!($a && $b)}] }
+        sg13g2_or2_*   { return [expr {$a || $b}] }
+        sg13g2_nor2_*  { return [expr {!($a || $b)}] }
+        sg13g2_nor2b_* { return [expr {!($a || $b)}] }
+    }
+    error "change2: no function known for $master"
+}
+
+# first_done from its registers and the port: res_tvalid, not
+# res_tlast, and res_tready behind its input buffer
+set ready_net [[$block findBTerm res_tready] getNet]
+foreach iterm [$ready_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set ready_net [output_net [$iterm getInst]]
+    }
+}
+set valid_low  [spare_gate inv  u_result/clamp_flag_valid [dict create A [pin_net $valid_register Q]]]
+set valid_only [spare_gate nor2 u_result/clamp_flag_first [dict create A [pin_net $last_register Q] B $valid_low]]
+set not_done   [spare_gate nand2 u_result/clamp_flag_done [dict create A $valid_only B $ready_net]]
+
+# The clamp flag of the head entry: count_clamped takes it with the count
+# of results from one two-input cell, whose other input the count of
+# results drives
+lassign [trace_back [pin_net $clamped_register D]] clamp_sum clamp_parity
+set clamp_cell [[driver_of $clamp_sum] getInst]
+set result_next [pin_net $result_register D]
+set clamp_pin ""
+set count_pin ""
+foreach iterm [$clamp_cell getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set parity [trace_to [$iterm getNet] $result_next]
+    if {$parity >= 0} {
+        set count_pin [list [$mterm getName] [expr {($parity % 2) == 0}]]
+    } else {
+        set clamp_pin [list [$mterm getName] [$iterm getNet]]
+    }
+}
+if {$count_pin eq "" || $clamp_pin eq ""} {
+    error "change2: [$clamp_cell getName] does not join the result count and one other net"
+}
+
+# With a result counted, count_clamped follows the other input, or its
+# complement
+set values [dict create [lindex $count_pin 0] [lindex $count_pin 1]]
+set high [expr {[cell_value [[$clamp_cell getMaster] getName] [dict replace $values [lindex $clamp_pin 0] 1]] ^ ($clamp_parity % 2)}]
+set low  [expr {[cell_value [[$clamp_cell getMaster] getName] [dict replace $values [lindex $clamp_pin 0] 0]] ^ ($clamp_parity % 2)}]
+if {$high == $low} {
+    error "change2: count_clamped does not follow [[lindex $clamp_pin 1] getName]"
+}
+set clamp_flag [lindex $clamp_pin 1]
+if {!$high} {
+    set clamp_flag [spare_gate inv u_result/clamp_flag_select [dict create A $clamp_flag]]
+}
 
 # First buffer of the chain from the base register to the port
 proc leads_to_port {inst port} {
@@ -115,20 +194,22 @@ foreach iterm [$data_q getITerms] {
 if {$port_buffer eq ""} {
     error "change2: no buffer chain from [$data_q getName] to res_tdata\[62\]"
 }
-puts "change2: D [$data_next getName], !first_load [$not_first_load getName], !first_done [$not_first_done getName],\
-      clamp [$clamp_low getName] [$clamp_high getName], port buffer [$port_buffer getName]"
+puts "change2: D [$data_next getName], hold [$hold getName], clamp flag [$clamp_flag getName], port buffer [$port_buffer getName]"
 
 # Spare output register beside the first buffer
 lassign [inst_center $port_buffer] x y
 set flag_register [take_spare flop $x $y]
 set flag_q [pin_net $flag_register Q]
 
-# Next value: the base value on the first beat, the clamp flag on the
-# second, and the register's own value otherwise. The base value, which
+# Next value: the clamp flag on the second beat, and otherwise the base
+# register's next value with the spare flip-flop's own Q in its hold term,
+# so that the spare flip-flop holds the bit alone. The base value, which
 # comes late from res_tready, passes one mux only.
-set clamp_flag [spare_gate nand2 u_result/clamp_flag_select [dict create A $clamp_low B $clamp_high]]
-set flag_hold  [spare_gate mux2 u_result/clamp_flag_hold [dict create S $not_first_done A0 $clamp_flag A1 $flag_q]]
-set flag_next  [spare_gate mux2 u_result/clamp_flag_next [dict create S $not_first_load A0 $data_next A1 $flag_hold]]
+set flag_keep  [spare_gate nand2 u_result/clamp_flag_keep [dict create A $flag_q B $hold]]
+set load_pair  [spare_gate nand2 u_result/clamp_flag_pair [dict create A [lindex $load_nets 0] B [lindex $load_nets 1]]]
+set load_both  [spare_gate inv   u_result/clamp_flag_both [dict create A $load_pair]]
+set flag_data  [spare_gate nand2 u_result/clamp_flag_data [dict create A $flag_keep B $load_both]]
+set flag_next  [spare_gate mux2  u_result/clamp_flag_next [dict create S $not_done A0 $clamp_flag A1 $flag_data]]
 rewire $flag_register D $flag_next
 rewire $port_buffer A $flag_q
 
