@@ -155,12 +155,19 @@ The clocks are listed below. axil_clk must be clk divided by two with rising
 edges aligned with clk, since the two clocks are timed as one synchronous
 pair. In shift mode both clock ports take the same test clock.
 
+The rising edges of axil_clk may arrive at the block's pins up to 0.15 ns
+before or after those of clk. The paths between the two clocks lie inside
+the block, and the hand-off timing views carry arcs from ports only, so
+chip-level timing with those views does not see them. They were timed with
+that skew, of either sign, on the signed-off layouts of every configuration
+at the slow and the fast corner (Full Sign-off of Both Revisions, section 8).
+
 =========  ==========  =================  ==================================
 Clock      Mode        Period             Relation
 =========  ==========  =================  ==================================
 clk        func        6.451 ns           core clock, 155 MHz
 axil_clk   func        12.902 ns          clk divided by two, rising edges
-                                          aligned with those of clk
+                                          within 0.15 ns of those of clk
 clk        shift       40 ns              test clock, 25 MHz
 axil_clk   shift       40 ns              the same test clock
 =========  ==========  =================  ==================================
