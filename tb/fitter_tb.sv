@@ -2099,6 +2099,18 @@ module fitter_tb;
     wait_status_bit(STATUS_BIST, 1'b0, 2000, what);
   endtask
 
+  // Leaves BIST mode where it was entered, or drops bist_en where it was not
+  task automatic bist_end(input bit entered, input string what);
+    if (entered) begin
+      bist_leave({"BIST mode not left after ", what});
+      check_status(STATUS_RELOAD, {"after ", what});
+    end else begin
+      @(posedge clk);
+      bist_en         <= #DRIVE_DELAY 1'b0;
+      bist_block_from = NEVER;
+    end
+  endtask
+
   // Every bit of the response words takes both values.
   function automatic logic [15:0] response_pattern(input int n);
     return {8'(n) ^ 8'hA5, ~8'(n)};
@@ -2161,14 +2173,7 @@ module fitter_tb;
     wait_status_bit(STATUS_BIST, 1'b1, BIST_ENTRY, "BIST mode not entered after bist_en with an offered first beat");
     read_register(REG_STATUS, value, OKAY);
     repeat (64) @(posedge clk);
-    if (value[1]) begin
-      bist_leave("BIST mode not left after bist_en with an offered first beat");
-      check_status(STATUS_RELOAD, "after bist_en with an offered first beat");
-    end else begin
-      @(posedge clk);
-      bist_en         <= #DRIVE_DELAY 1'b0;
-      bist_block_from = NEVER;
-    end
+    bist_end(value[1], "bist_en with an offered first beat");
     probe_armed = 1'b0;
     if (probe_taken != 0)
       fail($sformatf("beat %0d taken at edge %0d, %0d after bist_en was first sampled high with it, %0d taken %s",
@@ -2226,14 +2231,7 @@ module fitter_tb;
     repeat (64) @(posedge clk);
     if (loaded && !(hist_tvalid === 1'b1 && source_next == pixel_first[pixel + 1]))
       fail($sformatf("pixel %0d: its first beat not waiting on the port with bist_en high", pixel + 1));
-    if (value[1]) begin
-      bist_leave("BIST mode not left after the pixel of a taken first beat");
-      check_status(STATUS_RELOAD, "after the pixel of a taken first beat");
-    end else begin
-      @(posedge clk);
-      bist_en         <= #DRIVE_DELAY 1'b0;
-      bist_block_from = NEVER;
-    end
+    bist_end(value[1], "the pixel of a taken first beat");
     probe_armed = 1'b0;
     if (probe_taken > 0 && probe_taken_last >= pixel_first[pixel + 1])
       fail($sformatf("beats %0d to %0d taken with bist_en high after the pixel of a taken first beat",
