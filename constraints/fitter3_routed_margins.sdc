@@ -19,8 +19,12 @@
 # The repair keeps 0.55 ns for input setup (0.375 + 0.1 and 0.075 in hand)
 # and 0.2 ns for output hold, which moves less at fast: with 0.2 ns, flat
 # hold at fast read +0.009 ns.
-set flat_setup_shift 0.55
-set flat_hold_shift  0.20
+#
+# With the lanes' lag raised to 0.58 ns and the chain of rst_n to
+# hist_tready, flat timing moved by another 0.15 ns on input setup and
+# 0.05 ns on output hold, which the repair keeps as well.
+set flat_setup_shift 0.70
+set flat_hold_shift  0.25
 
 set_input_delay  {*}$core_arrival -max [expr {2.6 + $flat_setup_shift}] $hist_inputs
 set_input_delay  {*}$core_arrival -max [expr {3.2 + $flat_setup_shift}] [get_ports res_tready]

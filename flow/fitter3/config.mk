@@ -52,9 +52,12 @@ export SOLVER_REGION_DENSITY = 0.6
 # Clock tree
 # ===============================================================
 # The lanes' clock pins are delayed to the top's registers after the
-# axil_clk match, before the repair
+# axil_clk match, before the repair. At a lag of 0.5 ns, with the chain
+# from rst_n to hist_tready beside the port, the top's registers ended
+# 0.23 ns later than the match expected, and flat timing read rst_n into
+# lane 0 0.14 ns short.
 export CLOCK_MATCH_TCL = $(PROJECT_ROOT)/flow/fitter3/lane_clock_match.tcl
-export LANE_CLOCK_LAG  = 0.5
+export LANE_CLOCK_LAG  = 0.58
 
 # ===============================================================
 # Placement
