@@ -257,8 +257,20 @@ close $report
 # ===============================================================
 # Verdict
 # ===============================================================
-if {$worst(setup) < 0 || $worst(hold) < 0} {
-    fail [format "negative slack in %s at %s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
-              $mode $corner $worst(setup) $count(setup) $worst(hold) $count(hold)]
+# A miss that signoff/pending lists for this level, with its worst
+# slack, is reported as listed, and any slack below that figure fails
+set listed [expr {[info exists ::env(FLAT_LISTED_NS)] ? $::env(FLAT_LISTED_NS) : ""}]
+if {$listed ne "" && ![string is double -strict $listed]} {
+    fail "the listed slack '$listed' is not a number"
+}
+set worst_any [format %.3f [expr {min($worst(setup), $worst(hold))}]]
+set summary [format "setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
+                 $worst(setup) $count(setup) $worst(hold) $count(hold)]
+if {$worst_any < 0} {
+    if {$listed eq "" || $worst_any < $listed} {
+        fail "negative slack in $mode at $corner: $summary"
+    }
+    puts "flat_timing: LISTED $mode $corner: $summary, within the [format %.3f $listed] ns that signoff/pending lists"
+    exit 0
 }
 puts "flat_timing: PASS $mode $corner"

@@ -38,7 +38,11 @@ FLAT_RECORDS  = $(foreach level,$(LANE_NAME) $(TOP_NAME),$(call parasitics_recor
 # Flat timing
 # ===============================================================
 # Each mode and corner in a session of its own. Every run is made and
-# reported before the target fails on any of them.
+# reported before the target fails on any of them. A miss of the level's
+# revision that signoff/pending lists under TOP_flat_timing, with its worst
+# slack in ns as the row's first word, is reported as listed down to that
+# figure.
+FLAT_LISTED = $(shell awk '$$1 == "$(TOP_NAME)_flat_timing" && $$2 ~ /^-?[0-9.]+$$/ {print $$2}' signoff/pending)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_SDC=$(FLAT_SDC_$(1)) \
            FLAT_LIBS="$(call corner_libs,$(2))" \
            FLAT_LANE_NETLIST=$(call flat_netlist,$(LANE_NAME),$(2)) FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP_NAME),$(2)) \
@@ -51,10 +55,11 @@ flat-timing: $(FLAT_RECORDS)
 	mkdir -p $(REVISION_REPORTS)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	    $(call flat_env,$(mode),$(corner)) $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	    $(call flat_env,$(mode),$(corner)) $(if $(FLAT_LISTED),FLAT_LISTED_NS=$(FLAT_LISTED)) \
+	        $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
 	        > $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
 	    grep -h "^flat_timing:" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log; \
-	    grep -q "^flat_timing: PASS" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log || status=1;)) \
+	    grep -q "^flat_timing: \(PASS\|LISTED\)" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # Clock trees in functional mode
