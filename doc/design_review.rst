@@ -165,7 +165,10 @@ A second reading of the plan gave three more cases, listed below.
      - respin trial on the routed base (runs/respin.rst, section 2): 8 and
        3 spare gates and one spare flop, routed clean, slow setup at the
        changed pins +1.969 ns (lane) and +0.216 ns (top); respin sign-off
-       of both levels (runs/respin.rst, section 3)
+       of both levels (runs/respin.rst, section 3); on the base after the
+       ingest repair, change 2 takes 9 spare gates and one spare flop
+       (runs/ingest_repair.rst, section 4), signed off in
+       runs/signoff_full.rst, section 8
 
 3 Power Recovery of the Derivative
 ==================================

@@ -243,3 +243,63 @@ paths and the reports.
      - 0
      - 776,685
      - signoff_full.rst
+   * - 10
+     - fitter and fitter3
+     - routed (run A of the record), mask input in the reset tree
+     - -0.02 and -0.42 (rst_n to hist_tready, flow's finish)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst
+   * - 11
+     - fitter
+     - routed (run B), chain of inverters 300 um apart
+     - -0.40 (rst_n to hist_tready)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst
+   * - 12
+     - fitter and fitter3
+     - routed (run C), chain 600 um apart on Metal4 and Metal5
+     - -0.23 and -0.53 (rst_n to hist_tready)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst
+   * - 13
+     - fitter and fitter3
+     - routed (run D), chain 1 mm apart, NAND and inverter at the pin, pins moved
+     - +0.19 and +0.03 (rst_n to hist_tready)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst
+   * - 14
+     - fitter3
+     - detailed route stopped (run E), 0.25 ns more hold margin between the clocks
+     - not reached
+     - not reached
+     - not reached
+     - 244 tracks
+     - 188 after 8 min
+     - not recorded
+     - ingest_repair.rst
+   * - 15
+     - fitter and fitter3
+     - routed (run F), 0.15 ns more hold margin between the clocks; the layouts signed off
+     - +0.24 and +0.04 (flow's finish)
+     - 0
+     - see signoff_full.rst, section 8
+     - 0
+     - 0
+     - see signoff_full.rst, section 8
+     - ingest_repair.rst

@@ -3,36 +3,36 @@ fitter,bench_cycles,173770
 fitter,bench_lanes,2
 fitter,bench_latency_cycles,18500
 fitter,bench_pixel_cycles,4200
-fitter,cell_area_um2,776685
+fitter,cell_area_um2,769443
 fitter,core_area_um2,4.42118e+06
 fitter,die_area_um2,4.61849e+06
 fitter,excepted_endpoints,0
 fitter,exceptions,4
-fitter,hold_slack_ns,0.103392
+fitter,hold_slack_ns,0.089277
 fitter,lane_cycles_per_pixel,8400
 fitter,period_ns,6.451
-fitter,power_mw,148.065
-fitter,setup_slack_ns,0.232248
-fitter,synth_cells,30645
-fitter,timed_endpoints,31054
-fitter,wire_length_um,2.44165e+06
+fitter,power_mw,146.99
+fitter,setup_slack_ns,0.212289
+fitter,synth_cells,30755
+fitter,timed_endpoints,31058
+fitter,wire_length_um,2.46563e+06
 fitter3,bench_cycles,122534
 fitter3,bench_lanes,3
 fitter3,bench_latency_cycles,18500
 fitter3,bench_pixel_cycles,2800
-fitter3,cell_area_um2,1.17404e+06
+fitter3,cell_area_um2,1.17882e+06
 fitter3,core_area_um2,6.70341e+06
 fitter3,die_area_um2,6.94579e+06
 fitter3,excepted_endpoints,0
 fitter3,exceptions,4
-fitter3,hold_slack_ns,0.008767
+fitter3,hold_slack_ns,0.039008
 fitter3,lane_cycles_per_pixel,8400
 fitter3,period_ns,6.451
-fitter3,power_mw,217.233
-fitter3,setup_slack_ns,0.079281
-fitter3,synth_cells,47994
-fitter3,timed_endpoints,45570
-fitter3,wire_length_um,4.14053e+06
+fitter3,power_mw,217.097
+fitter3,setup_slack_ns,-0.016264
+fitter3,synth_cells,47844
+fitter3,timed_endpoints,45574
+fitter3,wire_length_um,4.19352e+06
 fitter3_lane,bench_cycles,122534
 fitter3_lane,bench_lanes,3
 fitter3_lane,bench_latency_cycles,18500
@@ -88,16 +88,16 @@ fitter_respin,bench_cycles,173770
 fitter_respin,bench_lanes,2
 fitter_respin,bench_latency_cycles,18500
 fitter_respin,bench_pixel_cycles,4200
-fitter_respin,cell_area_um2,776685
+fitter_respin,cell_area_um2,769443
 fitter_respin,core_area_um2,4.42118e+06
 fitter_respin,die_area_um2,4.61849e+06
 fitter_respin,excepted_endpoints,0
 fitter_respin,exceptions,4
-fitter_respin,hold_slack_ns,0.103476
+fitter_respin,hold_slack_ns,0.089277
 fitter_respin,lane_cycles_per_pixel,8400
 fitter_respin,period_ns,6.451
-fitter_respin,power_mw,148.143
-fitter_respin,setup_slack_ns,0.228034
-fitter_respin,synth_cells,30597
-fitter_respin,timed_endpoints,31056
-fitter_respin,wire_length_um,2.44279e+06
+fitter_respin,power_mw,147.068
+fitter_respin,setup_slack_ns,0.212289
+fitter_respin,synth_cells,30753
+fitter_respin,timed_endpoints,31060
+fitter_respin,wire_length_um,2.46625e+06

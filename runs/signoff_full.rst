@@ -369,3 +369,151 @@ fitter: 1, 4, 13, 28 and 29). The second analysis of the clock gate mutant
 verdict, at frame 35 in both logs (proofs/spread29.log, limit 24 s;
 proofs/spread28.log, limit 18 s), so the row stays open.
 
+
+8 After the Ingest Repair
+=========================
+
+8.1 Clean Run
+-------------
+
+``make signoff`` was run from a fresh clone of commit 2e4d851, with build/
+empty and the locked limits beside the checkout as at CI, at four flow
+threads and eight sign-off threads. Its two-lane part (``make
+signoff-fitter``) ran from 11:09 to 12:31 UTC and passed: both levels from
+the RTL to GDS, the respin of both levels from the routed base, four
+sign-off runs and every project check of both revisions. Its derivative
+part signed off the lane (run AC) and was then stopped, because flat
+timing of the derivative's top had failed in a CI run of the same commit
+(runs/ingest_repair.rst, section 5). The same clone was brought to commit
+dbd8d93, which changes the derivative's top layout settings alone, and the
+rest of ``make signoff-fitter3`` was run in it step by step (section 8.3).
+
+====  ==================  ==============  ====================================
+Run   Configuration       Time            Verdict
+====  ==================  ==============  ====================================
+Y     fitter_lane         20 min          SIGNOFF PASS, 29 passed
+Z     fitter              11 min          SIGNOFF PASS, 30 passed
+AA    fitter_lane_respin  21 min          SIGNOFF PASS, 30 passed
+AB    fitter_respin       12 min          SIGNOFF PASS, 31 passed
+====  ==================  ==============  ====================================
+
+::
+
+    SIGNOFF PASS fitter_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS fitter_lane_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS fitter_respin: 31 passed; not applicable: rebuilt, faults, record
+
+The lanes' layouts are those of release 1.2, since the lane's RTL did not
+change, and their figures are the same. The tops' figures are below.
+
+======================  ================  ================
+Figure                  fitter, Z         fitter_respin, AB
+======================  ================  ================
+setup slack (ns)        +0.212            +0.212
+hold slack (ns)         +0.089            +0.089
+power, workload (mW)    146.99            147.07
+cell area (um2)         769,443           769,443
+synthesized cells       30,755            30,753
+mutants, design bench   25 of 30          25 of 30
+coverage, lines and     100% and 100%     100% and 100%
+branches
+======================  ================  ================
+
+The survivors of the design file's bench are mutants 4, 13 and 29 and two
+that the bound checks catch, as at release 1.2; the control mutants reach
+19 of 20.
+
+8.2 Project Checks of the Two-Lane Part
+---------------------------------------
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+flat-timing         base: func setup +0.026 ns and hold +0.227 ns at slow,
+                    setup +0.568 ns and hold +0.042 ns at fast; respin +0.027,
+                    +0.226, +0.568 and +0.041 ns; shift passes with +6.828 ns
+                    and more; PASS
+clock-skew          both revisions: every path between clk and axil_clk meets
+                    setup and hold with axil_clk 0.15 ns early and late; at
+                    zero skew the margins are 0.32 ns late and 0.28 ns early
+                    at fast, 0.93 ns and 0.72 ns at slow; the run stating
+                    20 ns fails; PASS
+ir-sum              lane plus top at the lanes' pins: VDD 0.10%, VSS 0.09%
+                    (3% a rail); lane 0.09% on each rail; the top's worst
+                    anywhere 0.32% on VDD and 0.20% on VSS; PASS
+check-spares        lane 2.65%, top 3.55%, a group in each of the 70 tiles of
+                    each level; a DEF with a group removed fails
+scan-sim            every chain shifts exactly its length: the lane's 820 and
+                    821 flops, the top's core chains 1,879, the AXI4-Lite
+                    chain 84; a cut chain fails
+equiv               both levels' synthesized and routed netlists equal to the
+                    RTL; the negative proof is rejected
+eco-gates           lane 4 gates a copy, 8 in all; top 9 gates and 1 spare
+                    flop; the self-test cases fail as they must
+equiv-respin        all four respin netlists equal to the patched RTL, the
+                    routed top through the copy with the twin register of bit
+                    62 renamed
+views               both revisions' views built and read back (check-views)
+check-pin-order     doc/fitter_pin_order.csv matches the routed DEF
+==================  =============================================================
+
+The clock report, layout figures, routing and scan-enable checks, the
+four-state reset check and the XOR below Metal1 of both levels passed in
+the same run.
+
+8.3 Derivative
+--------------
+
+=====  ==================  ==============  =================================================
+Run    Configuration       Time            Verdict
+=====  ==================  ==============  =================================================
+AC     fitter3_lane        21 min          SIGNOFF OPEN, 28 passed, open: goals (power)
+AD     fitter3             15 min          SIGNOFF FAIL, 27 passed, failed: slack; open:
+                                           levels (the lane's OPEN), goals (power)
+=====  ==================  ==============  =================================================
+
+::
+
+    SIGNOFF OPEN fitter3_lane (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL fitter3 (not signed off): 27 passed; failed: slack; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+            fail setup/func/slow_1p08V_125C: -0.016264 ns (at least 0), u_solver/g_core[1].u_core/u_fma/a_q[13]$_DFF_P_/Q to u_solver/g_core[1].u_core/u_fma/product_q[29]$_DFF_P_/D; 1 of 22598 endpoints miss, by 0.01626 ns in all
+
+Run AC was made from commit 2e4d851; the lane's sources, layout and
+settings are the same at dbd8d93. Both runs are open on the power goals
+that signoff/pending lists since release 1.2 (lane 55.09 mW, block
+217.10 mW). Run AD also misses setup on one solver path by 0.016 ns, where
+the flow's finish read +0.04 ns; the path runs through weak repair buffers
+(sg13g2_buf_1) and is now listed in signoff/pending for an ECO on the routed
+database. The lane keeps setup +0.120 ns and hold +0.084 ns; the top's hold
+is +0.039 ns. The derivative is therefore not signed off.
+
+The project checks of the derivative, run one after the other in the same
+clone, all passed, flat timing with its listed miss:
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+flat-timing         func: setup -0.081 ns at slow (3 endpoints: hist_tready,
+                    lane 0's SRAM BIST enable from rst_n, one solver register),
+                    reported as listed in signoff/pending; hold +0.276 ns at
+                    slow and +0.019 ns at fast; shift +6.648 and +0.019 ns
+clock-skew          every path between clk and axil_clk meets setup and hold
+                    with axil_clk 0.15 ns early and late; margins at zero skew
+                    0.32 ns late and 0.33 ns early at fast; PASS
+ir-sum              lane plus top at the lanes' pins: VDD 0.11%, VSS 0.11%;
+                    the top's worst anywhere 0.16% and 0.19%; PASS
+equiv               lane 1,071 compare points, top 817 against the RTL, routed
+                    top 33,430 against the synthesized top; the negative proof
+                    is rejected
+scan-sim            all 17 chains shift exactly their length (821 and 822
+                    flops a lane chain, 2,774 and 2,775 a core chain, 84 in
+                    the AXI4-Lite chain)
+check-pin-order     doc/fitter3_pin_order.csv matches the routed DEF
+check-lane-master   every lane script stops on a wrong master name, pins.tcl
+                    and ready_mask.tcl among them
+==================  =============================================================
+
+The clock report, the views and their check, the layout figures, the
+routing, spare and scan-enable checks and the four-state reset check passed
+as well.
