@@ -31,15 +31,16 @@ tables below summarize each edge, with the span of each port along its edge.
 -------------
 
 The histogram stream takes 35 pins on the west edge, listed below (span in
-y).
+y). hist_tready sits below the others, facing the channel between the lanes,
+where its mask from rst_n arrives.
 
 ===========  ====  =======  =====================
 Port         Bits  Order    Span (um)
 ===========  ====  =======  =====================
-hist_tdata   32    0-31     1,229.34 - 1,374.66
-hist_tlast   1     32       1,462.86
-hist_tready  1     33       1,479.66
-hist_tvalid  1     34       1,483.86
+hist_tready  1     0        774.90
+hist_tdata   32    1-32     1,225.98 - 1,281.42
+hist_tlast   1     33       1,409.94
+hist_tvalid  1     34       1,450.26
 ===========  ====  =======  =====================
 
 2.2 East Edge
@@ -51,10 +52,10 @@ The three control pins sit among the upper data bits.
 ===========  ====  =======  =====================
 Port         Bits  Order    Span (um)
 ===========  ====  =======  =====================
-res_tdata    64    0-66     838.74 - 1,142.82
-res_tready   1     58       1,114.26
-res_tlast    1     59       1,115.10
-res_tvalid   1     60       1,118.46
+res_tdata    64    0-66     700.14 - 1,190.70
+res_tlast    1     42       1,000.86
+res_tready   1     44       1,003.38
+res_tvalid   1     45       1,010.10
 ===========  ====  =======  =====================
 
 2.3 North Edge
@@ -67,31 +68,31 @@ its buses are interleaved. The AXI4-Lite pins follow east of them.
 ==============  ====  =======  =====================
 Port            Bits  Order    Span (um)
 ==============  ====  =======  =====================
-bist_addr       8     0-111    2,217.12 - 2,323.68
-bist_wdata      64    5-138    2,221.92 - 2,349.60
-bist_sel        5     12-142   2,228.64 - 2,353.44
-bist_rdata      64    13-139   2,229.60 - 2,350.56
-bist_ren        1     124      2,336.16
-bist_wen        1     126      2,338.08
-bist_men        1     143      2,354.40
-bist_en         1     144      2,355.36
-s_axil_wdata    32    145-200  2,501.28 - 2,614.56
-s_axil_awaddr   12    146-248  2,502.24 - 3,033.12
-s_axil_araddr   12    149-250  2,505.12 - 3,036.96
-s_axil_wstrb    4     167-171  2,523.36 - 2,527.20
-s_axil_arvalid  1     201      2,656.80
-s_axil_wvalid   1     202      2,657.76
-s_axil_awvalid  1     203      2,658.72
-s_axil_arready  1     204      2,663.52
-s_axil_bvalid   1     205      2,674.08
-s_axil_rvalid   1     206      2,675.04
-s_axil_awready  1     207      2,678.88
-s_axil_wready   1     208      2,680.80
-s_axil_rready   1     209      2,681.76
-s_axil_bready   1     210      2,682.72
-s_axil_bresp    2     211-212  2,695.20 - 2,699.04
-s_axil_rresp    2     213-214  2,701.92 - 2,705.76
-s_axil_rdata    32    215-246  2,707.68 - 2,875.68
+bist_addr       8     0-102    2,217.12 - 2,315.04
+bist_wdata      64    7-143    2,223.84 - 2,354.40
+bist_rdata      64    14-111   2,230.56 - 2,323.68
+bist_sel        5     70-98    2,284.32 - 2,311.20
+bist_ren        1     74       2,288.16
+bist_men        1     76       2,290.08
+bist_en         1     77       2,291.04
+bist_wen        1     144      2,355.36
+s_axil_wdata    32    145-200  2,481.12 - 2,558.88
+s_axil_awaddr   12    153-248  2,488.80 - 3,033.12
+s_axil_araddr   12    154-250  2,489.76 - 3,036.96
+s_axil_wstrb    4     186-190  2,521.44 - 2,525.28
+s_axil_wvalid   1     201      2,580.96
+s_axil_awvalid  1     202      2,581.92
+s_axil_arvalid  1     203      2,583.84
+s_axil_awready  1     204      2,590.56
+s_axil_wready   1     205      2,591.52
+s_axil_arready  1     206      2,594.40
+s_axil_rready   1     207      2,612.64
+s_axil_rvalid   1     208      2,615.52
+s_axil_bvalid   1     209      2,616.48
+s_axil_bready   1     210      2,617.44
+s_axil_bresp    2     211-212  2,628.00 - 2,629.92
+s_axil_rresp    2     213-214  2,633.76 - 2,635.68
+s_axil_rdata    32    215-246  2,647.20 - 2,886.24
 ==============  ====  =======  =====================
 
 2.4 South Edge
@@ -104,13 +105,13 @@ in x).
 Port        Bits  Order    Span (um)
 ==========  ====  =======  =====================
 scan_in     13    0-31     2,216.16 - 3,026.40
-scan_out    13    8-21     2,223.84 - 2,304.48
-test_mode   1     16       2,252.64
-rst_n       1     22       2,459.04
-clk         1     23       2,511.84
-scan_en     1     24       2,595.36
-axil_clk    1     25       2,662.56
-axil_rst_n  1     26       2,681.76
+scan_out    13    8-22     2,223.84 - 2,305.44
+rst_n       1     16       2,231.52
+test_mode   1     17       2,232.48
+scan_en     1     23       2,580.96
+clk         1     24       2,589.60
+axil_rst_n  1     25       2,609.76
+axil_clk    1     26       2,629.92
 ==========  ====  =======  =====================
 
 3 Power
