@@ -15,6 +15,19 @@ changes with base spare cells (the specification, section 10): the
 Neyman weight floor rises from one count to two, and bit 62 of the second
 result beat carries the clamp flag.
 
+The histogram port was repaired after release 1.2: hist_tready is held
+from the edge at which bist_en is first sampled high, a pixel whose first
+beat is taken at that edge loads to its end before BIST mode, and rst_n
+masks hist_tready directly (the interface, sections 3.2, 6 and 7.1). Both
+levels of both revisions and the derivative were laid out and signed off
+again from that RTL (runs/ingest_repair.rst). A clean `make signoff` of
+commit 2e4d851 (runs/signoff_full.rst, section 8) gave SIGNOFF PASS for the
+four configurations of the two-lane part and passed every project check of
+both revisions. The derivative's part, finished at commit dbd8d93, is not
+signed off: its top misses setup by 0.016 ns on one solver path and flat
+timing by 0.081 ns on the mask's path, besides its power goals (see below
+and Status). No release has been made of this state.
+
 Release 1.2 is commit 4d0ec43. It covers both parts: the two-lane block
 in both revisions and the three-lane derivative fitter3 (below). A `make
 signoff` from a clean checkout of that commit, with the locked limits
@@ -63,36 +76,40 @@ sources are made from the frozen sources with change 2 (the clamp flag in
 bit 62) at LANES = 3 by `make fitter3-src`, and it keeps the base's weight
 floor of one count. Every make target of the flow and of the project's
 checks takes PART=fitter3 and then works under build/fitter3/. The
-derivative has no respin. It is part of release 1.2.
+derivative has no respin. It is part of release 1.2, and was laid out again
+with the ingest repair.
 
 ![three-lane top: three lanes stacked north to south, the east column with the solver at mid-height](runs/pictures/fitter3_routed.png)
 
-The table below gives the derivative's targets with the figures of the clean
-`make signoff` of release 1.2, commit 4d0ec43 (runs/signoff_full.rst,
-section 7), on the layouts of runs/fitter3.rst (the top's run 11).
+The table below gives the derivative's targets with the figures of the
+sign-off and project checks after the ingest repair (runs/signoff_full.rst,
+section 8.3: the lane's run AC of commit 2e4d851 and the top's run AD of
+commit dbd8d93, whose lane is the same).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns, top +0.079 ns; flat +0.074 ns | sign-off of each level; flat-timing |
-| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.009 ns; flat +0.009 ns | as above |
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns; top -0.016 ns on one solver path (listed); flat -0.081 ns on rst_n to hist_tready (listed) | sign-off of each level; flat-timing |
+| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.039 ns; flat +0.019 ns | as above |
 | Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
 | Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | Memories | 18 SRAMs | 18 (six a lane) | design |
 | Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
-| Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,994 at the top | trial synthesis |
+| Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,844 at the top | sign-off size check |
 | Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules) | check-route; sign-off of each level |
-| Static IR | 1.5% a level, 3% a rail summed | 0.11% on VDD and on VSS summed at the lanes' pins; lane 0.10% and 0.11%, top 0.24% and 0.20% at its worst anywhere | ir-sum |
-| Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | fitter3-coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 (24 of 30 by the design file's bench alone, which a release counts); lane 26 of 30 and 17 of 20 | runs/mutants.rst, sections 12 to 14 |
+| Static IR | 1.5% a level, 3% a rail summed | 0.11% on VDD and on VSS summed at the lanes' pins; the top's worst anywhere 0.16% and 0.19% | ir-sum |
+| Power | lane 49.5 mW, block 195.5 mW | lane 55.09 mW, block 217.10 mW (listed) | sign-off power check |
+| Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | sign-off of each level |
+| Mutants | 26 of 30 and 14 of 20 | top 24 of 30 by the design file's bench alone and 19 of 20 control mutants; lane 26 of 30 and 17 of 20 | sign-off of each level; runs/mutants.rst |
 | Scan | 17 chains | all 17 shift in simulation | scan-sim |
-| Equivalence | routed and synthesized netlists equal to the RTL | lane 1,071 compare points; top 817 against the RTL, routed top 33,427 against the synthesized top | equiv |
+| Clock skew | (none; the integration notes allow 0.15 ns) | crossing paths meet setup and hold with axil_clk 0.15 ns early or late at both corners | clock-skew |
+| Equivalence | routed and synthesized netlists equal to the RTL | lane 1,071 compare points; top 817 against the RTL, routed top 33,430 against the synthesized top | equiv |
 | Hand-off views | GDS, LEF with antenna data, Liberty at three corners, netlists, SPEF per corner, SDC by mode, pin order | built and read back; doc/fitter3_pin_order.csv | views, check-views, pin-order |
 
-Both levels are signed off: SIGNOFF PASS for signoff/fitter3_lane.toml (29
-checks) and signoff/fitter3.toml (30 checks) in the clean run of release
-1.2, the lock judged in each. The top's design file bench alone catches 24
-of 30 mutants, under the release bar of 26, as at the two-lane tops (see
-Status).
+Neither level is signed off. The lane's run ends SIGNOFF OPEN on its power
+goal alone. The top's run ends SIGNOFF FAIL on one solver path 0.016 ns
+short of setup, and open on the power goal and the lane's verdict. Flat
+timing across both levels misses by up to 0.081 ns on two paths from
+rst_n. All three are listed in signoff/pending (see Status).
 
 ### Power recovery (in progress)
 
@@ -101,8 +118,8 @@ most 49.5 mW for the lane and 195.5 mW for the block, from release 1.2's
 55.09 mW and 217.23 mW. The analysis, every run and the flow's own power
 estimate (make power-report) are in runs/power.rst. The changes are
 patches under derivative/power/held/ with their rows in the design review,
-section 3, and all of them are held, so the derivative is still release
-1.2's design and release 1.3 has not been made.
+section 3, and all of them are held, so the derivative is release 1.2's
+design with the ingest repair, and release 1.3 has not been made.
 
 - The lane's patches (clock gates on the lane control's registers, the SRAM
   read registers and the generator's data, and one SRAM read per bin in
@@ -121,15 +138,14 @@ section 3, and all of them are held, so the derivative is still release
 
 The table below compares the specification's targets with the figures
 measured for the two-lane part. Each figure comes from the clean `make
-signoff` of release 1.2, commit 4d0ec43 (runs/signoff_full.rst, runs S to
-V, with the same figures as release 1.1's runs O to R), unless its row
-says otherwise; where the two revisions differ, both are
-given.
+signoff` of commit 2e4d851 (runs/signoff_full.rst, section 8, runs Y to
+AB), unless its row says otherwise; where the two revisions differ, both
+are given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.232 ns; respin lane +0.028 ns, top +0.228 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin) | runs/signoff_full.rst |
-| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.103 ns; respin lane +0.098 ns, top +0.103 ns; flat +0.099 ns (both revisions) | runs/signoff_full.rst |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.212 ns; respin lane +0.028 ns, top +0.212 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin) | runs/signoff_full.rst |
+| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.089 ns; respin lane +0.098 ns, top +0.089 ns; flat +0.042 ns (base), +0.041 ns (respin) | runs/signoff_full.rst |
 | Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
 | Throughput | one pixel per 8,400/LANES cycles | 4,200 cycles per pixel at two lanes (8,400 per lane), over whole periods in steady state | all four configurations signed off again with `--record` at commit 8f316d5 (runs/throughput.rst) |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
@@ -137,14 +153,15 @@ given.
 | Die | 2:1, under 7 mm2; outline at 62% start | 3,039.36 x 1,519.56 um (4.618 mm2, limit 4.62 mm2), lane 2,105.76 x 721.98 um (1.520 mm2, limit 1.521 mm2) | runs/rtl_freeze.rst |
 | Utilization at start | 62% per level | lane 61.9%; the whole block 58.6% over the top's core; the top's own cells 53.2% beside the lanes, because the channels and the 60 um ingest column, fixed in width, take 196,710 um2 of that area (specification, section 8.3) | layout-figures |
 | Routing | Metal1 to Metal5, no violation | 0 router and 0 sign-off DRC markers at both levels of both revisions | runs/signoff_full.rst |
-| Static IR drop | 3% per rail, 1.5% per level | lane 0.093%, top 0.27%; lane and top drops added 0.10% on VDD and 0.09% on VSS at the lanes' pins; the top's worst anywhere 0.27% | runs/signoff_full.rst |
-| Power | (none) | base lane 54.0 mW, top 148.1 mW with both lanes; respin lane 54.0 mW, top 148.1 mW | runs/signoff_full.rst |
+| Static IR drop | 3% per rail, 1.5% per level | lane 0.09%, top 0.01% at the lanes' pins; lane and top drops added 0.10% on VDD and 0.09% on VSS at the lanes' pins; the top's worst anywhere 0.32% (VDD) | ir-sum |
+| Power | (none) | base lane 54.0 mW, top 147.0 mW with both lanes; respin lane 54.0 mW, top 147.1 mW | runs/signoff_full.rst |
 | Scan | 4 chains a lane, 4 core and 1 AXI4-Lite chain at the top | 820 to 821 flops a lane chain, 1,878 to 1,879 a core chain, 84 in the AXI4-Lite chain; all 13 shift in simulation | runs/signoff_full.rst |
-| Spare cells | 2% of cell area, a group per 150 um square | lane 2.65%, top 3.56%, a group in each of the 70 tiles of each level | runs/signoff_full.rst |
+| Spare cells | 2% of cell area, a group per 150 um square | lane 2.65%, top 3.55%, a group in each of the 70 tiles of each level | check-spares |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels of both revisions | runs/signoff_full.rst |
+| Clock skew | (none; the integration notes allow 0.15 ns) | paths between clk and axil_clk meet setup and hold with axil_clk 0.15 ns early or late at both corners; margins at zero skew 0.32 ns late and 0.28 ns early at fast (both revisions) | clock-skew |
 | Mutants | 26 of 30 and 14 of 20 caught | lane 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 with the bound checks, 25 of 30 by the design.json bench alone, which is what a release counts (mutant 28 of those five survivors is of a kind that the sign-off sets aside, but its analysis does not finish) | runs/mutants.rst |
 | Change 1 (respin) | under 30 gates over every accumulator | 4 spare gates a lane, 8 in all | eco-gates-lane |
-| Change 2 (respin) | one spare flop, under 20 gates | 1 spare flop and 3 spare gates | eco-gates-top |
+| Change 2 (respin) | one spare flop, under 20 gates | 1 spare flop and 9 spare gates | eco-gates-top |
 | Respin frozen layers | XOR below Metal1 empty; no base cell added, moved, resized or removed | XOR empty at both levels; 0 cells added, moved, resized or removed (frozen check) | xor-lane, xor-top, runs/respin.rst |
 
 The specification asks for 24 SRAMs, which is six per lane at four lanes. At
@@ -155,18 +172,23 @@ counts that set LANES.
 
 Closed, each with its run in runs/: the specification, interface,
 integration notes and review table (doc/); the reference model and its
-cases; the RTL, frozen at 5a954d9; the testbench with its bound checks;
+cases; the RTL, frozen at 5a954d9 and changed after at the histogram port
+only (a2d1075); the testbench with its bound checks;
 constraints for both modes; scan chains and spare cells; both levels routed
 to GDS, the lane's abstract with antenna data on every pin; full sign-off of
 both levels of both revisions; flat timing, the clock report, the IR sum,
-the layout figures, the scan shift simulation, the four-state reset check
-and the equivalence proofs of both revisions (the routed respin top through
+the layout figures, the scan shift simulation, the four-state reset check,
+the skew check between clk and axil_clk and the equivalence proofs of both
+revisions (the routed respin top through
 a copy with its twin register of bit 62 renamed, tools/README.rst); both
 respin changes as patches and as change scripts, their gate counts and the
 empty XOR below Metal1; the hand-off views of both revisions (built, not
 committed) and the pin order files; the three-lane derivative, both levels
 signed off with every project check, flat timing across both levels
-among them; the clean sign-off and release runs of release 1.2.
+among them; the clean sign-off and release runs of release 1.2; the
+histogram port's repair at bist_en and rst_n with its three directed tests,
+and the two-lane part laid out and signed off again from it, both
+revisions, with every project check (commit 2e4d851).
 
 Open, each listed in signoff/pending or below with its figure:
 
@@ -186,10 +208,21 @@ Open, each listed in signoff/pending or below with its figure:
   same command after its notes on closing were corrected, with the same
   result (runs/signoff_full.rst, section 7.3).
 
-- Workload power of the derivative (two rows in signoff/pending): release
-  1.2's 55.09 mW a lane and 217.23 mW for the block against 49.5 mW and
-  195.5 mW. The held lane patches reach 47.04 mW, but the top does not
-  close timing with them yet, and the top's own gating does not route.
+- Workload power of the derivative (two rows in signoff/pending): 55.09 mW
+  a lane and about 217 mW for the block against 49.5 mW and 195.5 mW, so
+  the derivative's sign-off runs end OPEN on that goal alone. The held lane
+  patches reached 47.04 mW before the ingest repair, but the top did not
+  close timing with them, and the top's own gating did not route
+  (runs/power.rst). The patches were not tried on the repaired sources.
+
+- Flat timing of the derivative (signoff/pending, fitter3_flat_timing):
+  after the ingest repair, setup at the slow corner misses by 0.081 ns on
+  rst_n to hist_tready, by 0.070 ns on rst_n into lane 0 and by 0.018 ns
+  on one solver register. The mask of hist_tready by rst_n has 20% of the
+  period, less the derates, for the 3.3 mm between the two pins; five
+  layouts and their causes are in runs/ingest_repair.rst, section 5. Flat
+  timing reports the miss as listed and fails below that figure. The
+  two-lane part's flat timing passes.
 
 Limits of what was run:
 
@@ -226,6 +259,18 @@ Limits of what was run:
   flat timing, which make test and make signoff run.
 - The specification's 24 SRAMs assume four lanes; at the chosen two lanes
   the block holds 12 (see above).
+- The directed tests of the ingest repair are one case each at LANES = 2:
+  the rst_n test drops the reset on a beat in the middle of a pixel, not on
+  a pixel's first or last beat, and the BIST tests follow earlier BIST
+  sessions in the same run rather than a reset. The bench drives its
+  inputs 0.5 ns after the clock edge, so the mask of hist_tready by rst_n
+  is judged at the edges only.
+- The skew between clk and axil_clk that the integration notes allow
+  (0.15 ns) is timed on the paths between the two clocks inside the block;
+  the chip's own paths to and from the block's ports are the chip's.
+- The simulator prints an assertion failure and still ends a run with
+  BENCH PASS; the sign-off bench runs in Verilator, where an assertion
+  stops the run.
 
 ## Use
 
@@ -239,7 +284,8 @@ bench of both levels and the respin's patched bench (with the base bench
 seen to fail on each change alone), coverage and mutants of both levels,
 builds both levels to GDS, and runs the early sign-off, the floorplan and
 routing checks, the spare-cell and scan-enable checks, the scan shift
-simulation, the equivalence proofs, flat timing, the layout figures, both
+simulation, the equivalence proofs, flat timing, the skew check between
+the clocks, the layout figures, both
 change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
 proof reads. It then does the same for the three-lane derivative (make
@@ -257,8 +303,9 @@ part after the other; either can run alone. `make signoff-fitter` builds both le
 timing views from its sign-off parasitics of each corner and signs off the
 top, makes the respin of both levels from the routed base and signs it off
 in the same way, and runs the project's own measurements
-(scripts/README.rst): flat timing, the clock report, the IR sum and the
-hand-off views of both revisions, the layout figures, the routing, spare and
+(scripts/README.rst): flat timing, the clock report, the skew check
+between clk and axil_clk, the IR sum and the hand-off views of both
+revisions, the layout figures, the routing, spare and
 scan checks, the scan shift simulation, the four-state reset check, the
 equivalence proofs of both revisions, the spare gate count with its
 self-test and the XOR below Metal1 of both levels. `make release` then
