@@ -145,9 +145,10 @@ so each VDD stripe lands on 39 straps and each VSS stripe on 40, besides the
 two ring sides of its net. The grid's pitch is the chip's choice. The
 block's static IR drop is held to the specification's 1.5% a level on each
 rail, 3% in all, because the drops of the lane and the top add. At the
-sign-off of release 1.2 the worst drop of both levels added at the lanes'
-supply pins is 0.10% on VDD and 0.09% on VSS, and the worst anywhere in the
-top is 0.27% (Full Sign-off of Both Revisions, sections 3 and 7.2).
+latest sign-off the worst drop of both levels added at the lanes' supply
+pins is 0.10% on VDD and 0.09% on VSS, and the worst anywhere in the top is
+0.32% on VDD and 0.20% on VSS (Full Sign-off of Both Revisions, section
+8.2).
 
 4 Clocks and Resets
 ===================
