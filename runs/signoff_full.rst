@@ -517,3 +517,21 @@ check-lane-master   every lane script stops on a wrong master name, pins.tcl
 The clock report, the views and their check, the layout figures, the
 routing, spare and scan-enable checks and the four-state reset check passed
 as well.
+
+8.4 Release Run of the Two-Lane Top
+-----------------------------------
+
+The 'tool:' row of signoff/pending was tried again on the new two-lane top
+with ``signoff run signoff/fitter.toml -j 6 --release`` and its own --out,
+in the clean clone after run AD. It ends as before, on the mutant bar
+alone:
+
+::
+
+    SIGNOFF FAIL fitter (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are mutants 1, 4, 13, 28 and 29, and the analysis of the clock
+gate mutant 28 again stopped at its CPU limit without a verdict, at frame 65
+after 15.6 s (proofs/spread28.log). The derivative's top was not run with
+--release.

@@ -205,8 +205,9 @@ Open, each listed in signoff/pending or below with its figure:
   13 and 29 were argued unreachable over five rounds of tests. The tops
   therefore do not pass `--release`, and the design is not signed off for
   release. The release runs of both tops were tried again with the
-  same command after its notes on closing were corrected, with the same
-  result (runs/signoff_full.rst, section 7.3).
+  same command after its notes on closing were corrected, and the
+  two-lane top's again after the ingest repair, with the same result
+  (runs/signoff_full.rst, sections 7.3 and 8.4).
 
 - Workload power of the derivative (two rows in signoff/pending): 55.09 mW
   a lane and about 217 mW for the block against 49.5 mW and 195.5 mW, so
