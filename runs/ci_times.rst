@@ -168,3 +168,22 @@ a step of several cores while only one of its own cores is free, so it can
 exceed its count for a moment. The respin's bench and cross runs give the
 sign-off command no thread count in eco/eco.mk, so CI pins them to three
 cores each with taskset.
+
+5 Run After the Ingest Repair
+=============================
+
+A CI run of a fresh clone of commit dbd8d93, with an empty HOME and the
+lock beside it, ran ``.ci/run`` with the pool held to 7 cores (CI_CORES=7),
+beside a sign-off run on the same machine. All 68 steps passed in 40
+minutes, the two clock skew steps among them. The derivative's flat timing
+passed with its miss reported as listed in signoff/pending:
+
+::
+
+    fitter3-flat-timing                6    13:22    15:18     116     399  passed
+    fitter3-clock-skew                 2    15:20    15:40      20      34  passed
+    flat-timing                        3    16:56    18:26      90     217  passed
+    clock-skew                         2    18:28    18:41      13      22  passed
+    flat_timing: LISTED func slow: setup -0.081 ns (3 endpoints), hold 0.276 ns (0 endpoints), within the -0.081 ns that signoff/pending lists
+
+Commits after dbd8d93 change records and documents only.
