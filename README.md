@@ -293,7 +293,7 @@ proof reads. It then does the same for the three-lane derivative (make
 fitter3-test): its sources, bench, cross runs, coverage and mutants, both
 levels to GDS with the lane's sign-off extraction ahead of the top, and the
 checks of both levels, flat timing across both levels among them, with the
-lane master check of the top's scripts. The 66 steps run side by side on a
+lane master check of the top's scripts. The 68 steps run side by side on a
 pool of 15 cores, each with its own thread count, and each step's times go
 to build/ci/times.txt (ci.mk, .ci/step). A CI run of a fresh clone of
 commit d3f14fd with an empty HOME passed in 29 minutes (runs/ci_times.rst),
