@@ -485,7 +485,10 @@ that signoff/pending lists since release 1.2 (lane 55.09 mW, block
 217.10 mW). Run AD also misses setup on one solver path by 0.016 ns, where
 the flow's finish read +0.04 ns; the path runs through weak repair buffers
 (sg13g2_buf_1) and is now listed in signoff/pending for an ECO on the routed
-database. The lane keeps setup +0.120 ns and hold +0.084 ns; the top's hold
+database. A trial layout whose routed repair priced period at ten times the
+stock price against area read the same -0.016 ns in sign-off's slack check,
+since at the flow's nominal extraction the path meets and the repair leaves
+it, so it was not kept. The lane keeps setup +0.120 ns and hold +0.084 ns; the top's hold
 is +0.039 ns. The derivative is therefore not signed off.
 
 The project checks of the derivative, run one after the other in the same
