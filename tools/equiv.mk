@@ -54,9 +54,9 @@ EQUIV_CHAINED_PARTS := fitter3
 equiv_chained = $(filter $(PART),$(EQUIV_CHAINED_PARTS))
 
 # The respin's netlists sit beside the base's, in a flow variant of
-# their own
+# their own, and the derivative's routed top is its ECO variant
 EQUIV_VARIANT ?= base
-equiv_routed = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(EQUIV_VARIANT)/6_final.v
+equiv_routed = $(call revision_file,$(1),$(EQUIV_VARIANT),6_final.v)
 
 # ===============================================================
 # Recipes
