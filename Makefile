@@ -6,6 +6,7 @@ include flow/dft.mk
 include eco/eco.mk
 include flow/respin.mk
 include flow/parasitics.mk
+include flow/timing_eco.mk
 include scripts/scripts.mk
 include derivative/derivative.mk
 include derivative/bench.mk

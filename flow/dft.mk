@@ -48,7 +48,7 @@ endef
 
 $(eval $(call scan_bench,$(SCAN_BUILD)/lane,,$(LANE_RESULTS)/6_final.v))
 $(eval $(call scan_bench,$(SCAN_BUILD)/top,+define+SCAN_TOP +define+SCAN_LANES=$(LANES),\
-    $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v))
+    $(LANE_RESULTS)/6_final.v $(TOP_FINAL)/6_final.v))
 $(eval $(call scan_bench,$(SCAN_BUILD)/cut,,$(SCAN_BUILD)/cut.v))
 
 # One link of lane chain 2 cut in a copy of the routed netlist
@@ -120,7 +120,7 @@ check-scan-tree-lane: $(LANE_RESULTS)/6_final.odb
 	$(call scan_tree,$<) | tee $(SCAN_BUILD)/tree_lane.log | grep scan_enable_tree
 	tail -1 $(SCAN_BUILD)/tree_lane.log | grep -qx "scan_enable_tree: PASS"
 
-check-scan-tree-top: $(TOP_RESULTS)/6_final.odb
+check-scan-tree-top: $(TOP_FINAL)/6_final.odb
 	mkdir -p $(SCAN_BUILD)
 	$(call scan_tree,$<) | tee $(SCAN_BUILD)/tree_top.log | grep scan_enable_tree
 	tail -1 $(SCAN_BUILD)/tree_top.log | grep -qx "scan_enable_tree: PASS"

@@ -183,6 +183,15 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LANE_RESULTS  := $(call ORFS_RESULTS,$(LANE_NAME))
 TOP_RESULTS   := $(call ORFS_RESULTS,$(TOP_NAME))
+
+# The derivative's top ends with a setup ECO on its routed database,
+# timed on sign-off's parasitics (flow/timing_eco.mk), as the variant
+# eco; the steps after the layout read that variant. The two-lane top's
+# routed database is its final one.
+TOP_FINAL_VARIANT_fitter  := base
+TOP_FINAL_VARIANT_fitter3 := eco
+TOP_FINAL_VARIANT := $(TOP_FINAL_VARIANT_$(PART))
+TOP_FINAL         := $(FLOW_BUILD)/$(TOP_NAME)/results/ihp-sg13g2/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 LANE_VIEW_DIR := $(FLOW_BUILD)/$(LANE_NAME)/views
 LANE_VIEWS    := $(LANE_VIEW_DIR)/$(LANE_NAME).lef
 
@@ -301,8 +310,8 @@ picture_run    = mkdir -p $(PICTURES) && PICTURE_DEF=$(1) PICTURE_PNG=$(PICTURES
 $(PICTURES)/$(LANE_NAME).png: $(LANE_RESULTS)/6_final.def flow/common/picture.tcl
 	$(call picture_run,$(LANE_RESULTS)/6_final.def,$(LANE_NAME),)
 
-$(PICTURES)/$(TOP_NAME).png: $(TOP_RESULTS)/$(TOP_PICTURE).def flow/common/picture.tcl
-	$(call picture_run,$(TOP_RESULTS)/$(TOP_PICTURE).def,$(TOP_NAME),$(LANE_VIEWS))
+$(PICTURES)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_PICTURE).def flow/common/picture.tcl
+	$(call picture_run,$(TOP_FINAL)/$(TOP_PICTURE).def,$(TOP_NAME),$(LANE_VIEWS))
 
 .PHONY: pictures
 pictures: $(PICTURES)/$(LANE_NAME).png $(PICTURES)/$(TOP_NAME).png
@@ -380,3 +389,4 @@ flow-lane: $(LANE_VIEWS)
 
 flow-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS) $(TOP_LANE_LIBS)
 	$(call ORFS_MAKE,$(TOP_NAME)) $(TOP_LAST_STAGE)
+	$(if $(filter-out base,$(TOP_FINAL_VARIANT)),$(if $(filter finish,$(TOP_LAST_STAGE)),$(MAKE) top-eco PART=$(PART)))

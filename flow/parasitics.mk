@@ -10,7 +10,9 @@ PARASITIC_REVISIONS := base $(if $(filter fitter,$(PART)),respin)
 
 # A level's routed file of one revision, and the sign-off configuration
 # that judges it
-revision_file  = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/$(3)
+# (the top's base revision is its final variant, flow.mk)
+revision_variant = $(if $(and $(filter $(TOP_NAME),$(1)),$(filter base,$(2))),$(TOP_FINAL_VARIANT),$(2))
+revision_file    = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call revision_variant,$(1),$(2))/$(3)
 signoff_config = $(if $(filter base,$(2)),$(1),$(1)_$(2))
 
 # Folder, checksum record, SPEF of a corner and netlist of one extraction

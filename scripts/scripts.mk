@@ -136,7 +136,7 @@ layout-figures:
 	$(call floorplan_defs,$(LANE_NAME) $(TOP_NAME))
 	$(PYTHON) scripts/layout_figures.py \
 	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_RESULTS)/6_final.def \
-	    --top-start $(call floorplan_def,$(TOP_NAME)) --top-final $(TOP_RESULTS)/6_final.def \
+	    --top-start $(call floorplan_def,$(TOP_NAME)) --top-final $(TOP_FINAL)/6_final.def \
 	    --lef $(PICTURE_LEFS) $(LANE_VIEWS) --lane-pins $(LAYOUT_PINS) \
 	    --report $(REPORTS)/layout_figures.txt
 

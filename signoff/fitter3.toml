@@ -7,10 +7,17 @@ design  = "build/fitter3/src/design.json"
 # between them asynchronously
 related_clocks = [["axil_clk", "clk"]]
 
+# The top's layout is the variant eco: the routed database after the
+# setup ECO that is timed on sign-off's parasitics (flow/timing_eco.mk).
+# That stage extracts the routed database before it with
+# -D top_variant=base.
+[vars]
+top_variant = "eco"
+
 [files]
 synth = "build/fitter3/flow/fitter3/synth/fitter3.v"
-def   = "build/fitter3/flow/fitter3/results/ihp-sg13g2/fitter3/base/6_final.def"
-gds   = "build/fitter3/flow/fitter3/results/ihp-sg13g2/fitter3/base/6_final.gds"
+def   = "build/fitter3/flow/fitter3/results/ihp-sg13g2/fitter3/$top_variant/6_final.def"
+gds   = "build/fitter3/flow/fitter3/results/ihp-sg13g2/fitter3/$top_variant/6_final.gds"
 
 [[macro]]
 name = "fitter3_lane"
