@@ -8,7 +8,7 @@
 # flow's final report and GDS then run on the result as the variant
 # $(TOP_FINAL_VARIANT). Only a top whose final variant is not base has
 # the stage.
-TIMING_ECO_THREADS ?= $(FLOW_THREADS)
+TIMING_ECO_THREADS := 4
 TIMING_ECO_SETUP  ?= 0.05
 TIMING_ECO_HOLD   ?= 0.03
 TIMING_ECO_MOVES  ?= 40
