@@ -177,6 +177,14 @@ K      lanes' reset trunk on Metal4 and Metal5         the lane clock match
                                                        stopped at the tree
                                                        (lane 2 still 0.378 ns
                                                        off after 8 buffers)
+L      run I with the chain's wires at twice the       hist_tready -0.154 in
+       width and spacing of Metal4 and Metal5          the top's estimate on
+       (a non-default rule)                            sign-off parasitics,
+                                                       against -0.059
+M      as L at three times the width                   not routed: antennas
+                                                       on one net into lane 0
+                                                       remained after three
+                                                       repairs
 =====  ==============================================  =======================
 
 Run I is kept (flow/fitter3/config.mk, constraints/fitter3_routed_margins.sdc)
@@ -186,9 +194,90 @@ mask's path has no more to give along this floorplan: a chain of inverters
 costs 0.16 to 0.18 ns a millimetre here, and the two pins must stay on the
 south and west edges. The two-lane part's flat timing passes.
 
-6 Not Done
+In run L the wider wires left every stage's delay within 0.01 ns of run I
+but the first, whose leg was routed differently and took 0.241 ns against
+0.149 ns. Each inverter's own delay into some 0.1 pF, not the wire's
+resistance, sets the chain's speed, so wider wires do not help. Run M did
+not route.
+
+Flat timing runs in laypnr. Its timer and sign-off's timer read the port
+budgets differently, as the same top alone (the layout of section 6, with
+its sign-off parasitics) shows:
+
+=====================  ==========================  ==========================
+Timer                  Reference register's        rst_n to hist_tready
+                       latency, launch / capture
+=====================  ==========================  ==========================
+laypnr                 2.994 / 2.709 ns            -0.059 ns
+openroad, as sign-off  2.993 / 2.993 ns            +0.226 ns
+=====================  ==========================  ==========================
+
+laypnr takes the reference register's derated late latency where the input
+is launched and its early latency where the output is captured, so a path
+from port to port pays the derates on the whole clock tree, 0.29 ns at slow.
+Sign-off's timer takes one latency for both. Flat timing therefore reads the
+two rst_n paths about 0.3 ns worse than sign-off's timer would. A copy of
+flat timing run in sta did not annotate the sign-off SPEFs fully (1,754
+drivers of the top unmatched with the SPEF's divider left as it is, 113,925
+with it set to the SPEF's), so flat timing stays in laypnr and its miss stays
+listed.
+
+6 Setup ECO of the Derivative's Top
+===================================
+
+Sign-off of the derivative's top (run AD, runs/signoff_full.rst, section
+8.3) missed setup by 0.016 ns on one solver path, which the flow's finish
+had read at +0.04 ns. The routed repair times the layout on the platform's
+nominal extraction, and sign-off extracts with 12% more capacitance at the
+slow corner. The path starts with a_q[13] of the second core's multiplier
+and passes a repair buffer, rebuffer13983 (sg13g2_buf_1), that drives eight
+loads, 0.042 pF, in 0.31 ns.
+
+The derivative's top now ends with a setup ECO on its routed database
+(flow/timing_eco.mk, flow/eco/timing_eco.tcl). Sign-off extracts the
+routed top first. The stage then times the database on that SPEF at both
+corners with the sign-off constraints, and for the worst endpoint under
+0.05 ns it tries every other drive strength of each combinational cell on
+the path. It keeps the move that gains at least four fifths of the best
+gain at the least area while the worst hold slack stays at 0.03 ns or above
+(flow/eco/upsize.tcl). The resized cells alone are legalized, their nets
+routed again, and the rows filled. The stock flow's final report and GDS
+then run on the result as the variant eco, which the sign-off configuration
+and every later step read.
+
+::
+
+    upsize: 4 endpoints under 0.050 ns, worst -0.059 ns, hold 0.039 ns
+    upsize: no gaining move on hist_tready at -0.059 ns, set aside
+    upsize: rebuffer13983 sg13g2_buf_1 -> sg13g2_buf_2, misses 0.218 -> 0.109 ns, u_solver/g_core[1].u_core/u_fma/product_q[29]$_DFF_P_/D at 0.073 ns
+    timing_eco: 1 cells resized, 2 nets routed again
+
+The table compares the sign-off runs of the top before and after the ECO
+(runs/signoff_full.rst, sections 8.3 and 8.5).
+
+=======================================  ==============  ==============
+Sign-off, func mode                      Run AD          Run AF
+=======================================  ==============  ==============
+product_q[29] of core 1, slow corner     -0.016 ns       +0.103 ns
+Worst setup slack, slow corner           -0.016 ns       +0.102 ns
+Worst hold slack, fast corner            +0.039 ns       +0.039 ns
+=======================================  ==============  ==============
+
+The stage's own reading of hist_tready, -0.059 ns, is its timer's (section
+5); sign-off reads the path at +0.226 ns. The chain's inverters are kept
+from resizing, and no other size of the NAND gate or the inverter at the
+pin gains. A trial before the stage priced period ten times higher in the
+routed repair (set_opt_config -area_per_period 10) and left the path at
+-0.016 ns, since at the flow's extraction it already met.
+
+7 Not Done
 ===========
 
 * The derivative's power patches under derivative/power/held/ stay held,
   and were not tried on the repaired sources.
-* The release bars were not applied to the new layouts in this record.
+* The release bars were not applied to the new layouts in this record,
+  apart from the two-lane top's mutant bar (runs/signoff_full.rst, sections
+  8.4 and 8.6).
+* Flat timing was not run with sign-off's timer across both levels (section
+  5), so the 0.3 ns by which the two timers differ on the rst_n paths is
+  measured on the top alone.

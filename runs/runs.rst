@@ -303,3 +303,33 @@ paths and the reports.
      - 0
      - see signoff_full.rst, section 8
      - ingest_repair.rst
+   * - 16
+     - fitter3
+     - routed (run L), the mask chain's wires at twice the width and spacing
+     - -0.154 (hist_tready, ECO's estimate on sign-off parasitics)
+     - not recorded
+     - +0.032 (ECO's estimate)
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst
+   * - 17
+     - fitter3
+     - detailed route stopped (run M), the mask chain's wires at three times the width
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - antennas on one net into lane 0
+     - not recorded
+     - ingest_repair.rst
+   * - 18
+     - fitter3
+     - routed, then setup ECO on sign-off parasitics (variant eco), signed off as run AF
+     - +0.102 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - ingest_repair.rst, section 6

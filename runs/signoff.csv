@@ -20,19 +20,19 @@ fitter3,bench_cycles,122534
 fitter3,bench_lanes,3
 fitter3,bench_latency_cycles,18500
 fitter3,bench_pixel_cycles,2800
-fitter3,cell_area_um2,1.17882e+06
+fitter3,cell_area_um2,1.17883e+06
 fitter3,core_area_um2,6.70341e+06
 fitter3,die_area_um2,6.94579e+06
 fitter3,excepted_endpoints,0
 fitter3,exceptions,4
-fitter3,hold_slack_ns,0.039008
+fitter3,hold_slack_ns,0.039017
 fitter3,lane_cycles_per_pixel,8400
 fitter3,period_ns,6.451
 fitter3,power_mw,217.097
-fitter3,setup_slack_ns,-0.016264
+fitter3,setup_slack_ns,0.102373
 fitter3,synth_cells,47844
 fitter3,timed_endpoints,45574
-fitter3,wire_length_um,4.19352e+06
+fitter3,wire_length_um,4.19293e+06
 fitter3_lane,bench_cycles,122534
 fitter3_lane,bench_lanes,3
 fitter3_lane,bench_latency_cycles,18500

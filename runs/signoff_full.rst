@@ -538,3 +538,81 @@ The survivors are mutants 1, 4, 13, 28 and 29, and the analysis of the clock
 gate mutant 28 again stopped at its CPU limit without a verdict, at frame 65
 after 15.6 s (proofs/spread28.log). The derivative's top was not run with
 --release.
+
+8.5 Derivative after the Setup ECO
+----------------------------------
+
+The derivative's top gained a setup ECO on its routed database, timed on
+sign-off's own extraction of it (runs/ingest_repair.rst, section 6). ``make
+signoff-fitter3`` was then run in the working clone at commit 1ec9d2c, with
+the layouts of run AD rebuilt byte for byte (the top's routed DEF has the
+same checksum) and the ECO's variant on top, at four flow threads and eight
+sign-off threads, from 14:57 to 15:58 UTC. The lane's layout and sources
+are those of run AC. The release run of section 8.6 shared the machine
+with run AE.
+
+=====  ==================  ==============  =================================================
+Run    Configuration       Time            Verdict
+=====  ==================  ==============  =================================================
+AE     fitter3_lane        26 min          SIGNOFF OPEN, 28 passed, open: goals (power)
+AF     fitter3             19 min          SIGNOFF OPEN, 28 passed, open: levels (the
+                                           lane's OPEN), goals (power)
+=====  ==================  ==============  =================================================
+
+::
+
+    SIGNOFF OPEN fitter3_lane (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN fitter3 (not signed off): 28 passed; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+            fail power_mw: 217.1 (at most 195.5) [open: release 1.2's block reads 217.23 mW against 195.5. ...]
+
+Both runs are open only on the power goals that signoff/pending lists since
+release 1.2 (lane 55.09 mW, block 217.10 mW), and the top also on the lane's
+verdict. Setup and hold pass at both levels in both modes:
+
+================  ===============  ===============
+Slack, func mode  fitter3_lane     fitter3
+================  ===============  ===============
+Setup, slow       +0.120 ns        +0.102 ns
+Hold, fast        +0.084 ns        +0.039 ns
+================  ===============  ===============
+
+The derivative is still not signed off, because of the power goals.
+
+The project checks of the derivative ran in the same make call, one after
+the other, and all passed, flat timing with its listed miss:
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+flat-timing         func: setup -0.081 ns at slow (2 endpoints: hist_tready and
+                    lane 0's SRAM BIST enable, both from rst_n), reported as
+                    listed in signoff/pending; hold +0.276 ns at slow and
+                    +0.019 ns at fast; shift +6.648 and +0.019 ns
+clock-skew          every path between clk and axil_clk meets setup and hold
+                    with axil_clk 0.15 ns early and late; margins at zero skew
+                    0.28 ns late at slow, 0.32 ns late and 0.33 ns early at
+                    fast; PASS
+ir-sum              lane plus top at the lanes' pins: VDD 0.11%, VSS 0.11%;
+                    the top's worst anywhere 0.16% and 0.19%; PASS
+equiv               lane 1,071 compare points, top 817 against the RTL, routed
+                    top (the ECO's variant) 33,430 against the synthesized top;
+                    the negative proof is rejected
+scan-sim            all 17 chains shift exactly their length
+check-pin-order     doc/fitter3_pin_order.csv matches the routed DEF
+check-lane-master   every lane script stops on a wrong master name
+==================  =============================================================
+
+The clock report, the views and their check, the layout figures, the
+routing, spare and scan-enable checks and the four-state reset check passed
+as well.
+
+8.6 Release Run of the Two-Lane Top, Again
+------------------------------------------
+
+The command's notes ask for every 'tool:' row to be tried again. The
+two-lane top's release run was repeated with the same command and version
+(signoff 1.6d, ``-j 6 --release``, its own --out) in the clean clone of
+section 8.1, whose two-lane layouts are those of HEAD. It took 17 minutes
+and ended as in section 8.4: 25 of 30 mutants caught against the bar of 26,
+the survivors 1, 4, 13, 28 and 29, and the analysis of mutant 28 stopped at
+its CPU limit at frame 54 after 14.1 s. The row stays.

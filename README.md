@@ -23,10 +23,14 @@ levels of both revisions and the derivative were laid out and signed off
 again from that RTL (runs/ingest_repair.rst). A clean `make signoff` of
 commit 2e4d851 (runs/signoff_full.rst, section 8) gave SIGNOFF PASS for the
 four configurations of the two-lane part and passed every project check of
-both revisions. The derivative's part, finished at commit dbd8d93, is not
-signed off: its top misses setup by 0.016 ns on one solver path and flat
-timing by 0.081 ns on the mask's path, besides its power goals (see below
-and Status). No release has been made of this state.
+both revisions. The derivative's top now ends with a setup ECO on its
+routed database, timed on sign-off's own extraction of it
+(runs/ingest_repair.rst, section 6). A `make signoff-fitter3` of commit
+1ec9d2c (runs/signoff_full.rst, section 8.5) left both derivative levels
+SIGNOFF OPEN on their listed power goals alone, with setup and hold met,
+and passed every project check, flat timing with its listed miss of
+0.081 ns on two paths from rst_n. The derivative is therefore not signed
+off (see below and Status). No release has been made of this state.
 
 Release 1.2 is commit 4d0ec43. It covers both parts: the two-lane block
 in both revisions and the three-lane derivative fitter3 (below). A `make
@@ -82,34 +86,34 @@ with the ingest repair.
 ![three-lane top: three lanes stacked north to south, the east column with the solver at mid-height](runs/pictures/fitter3_routed.png)
 
 The table below gives the derivative's targets with the figures of the
-sign-off and project checks after the ingest repair (runs/signoff_full.rst,
-section 8.3: the lane's run AC of commit 2e4d851 and the top's run AD of
-commit dbd8d93, whose lane is the same).
+sign-off and project checks after the ingest repair and the top's setup ECO
+(runs/signoff_full.rst, section 8.5: runs AE and AF of commit 1ec9d2c).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns; top -0.016 ns on one solver path (listed); flat -0.081 ns on rst_n to hist_tready (listed) | sign-off of each level; flat-timing |
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns; top +0.102 ns; flat -0.081 ns on rst_n to hist_tready and -0.070 ns on rst_n into lane 0 (listed) | sign-off of each level; flat-timing |
 | Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.039 ns; flat +0.019 ns | as above |
 | Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
 | Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | Memories | 18 SRAMs | 18 (six a lane) | design |
 | Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
 | Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,844 at the top | sign-off size check |
-| Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules) | check-route; sign-off of each level |
+| Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules), the ECO's routing included | check-route; sign-off of each level |
 | Static IR | 1.5% a level, 3% a rail summed | 0.11% on VDD and on VSS summed at the lanes' pins; the top's worst anywhere 0.16% and 0.19% | ir-sum |
 | Power | lane 49.5 mW, block 195.5 mW | lane 55.09 mW, block 217.10 mW (listed) | sign-off power check |
 | Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | sign-off of each level |
 | Mutants | 26 of 30 and 14 of 20 | top 24 of 30 by the design file's bench alone and 19 of 20 control mutants; lane 26 of 30 and 17 of 20 | sign-off of each level; runs/mutants.rst |
 | Scan | 17 chains | all 17 shift in simulation | scan-sim |
 | Clock skew | (none; the integration notes allow 0.15 ns) | crossing paths meet setup and hold with axil_clk 0.15 ns early or late at both corners | clock-skew |
-| Equivalence | routed and synthesized netlists equal to the RTL | lane 1,071 compare points; top 817 against the RTL, routed top 33,430 against the synthesized top | equiv |
+| Equivalence | routed and synthesized netlists equal to the RTL | lane 1,071 compare points; top 817 against the RTL, routed top after the ECO 33,430 against the synthesized top | equiv |
 | Hand-off views | GDS, LEF with antenna data, Liberty at three corners, netlists, SPEF per corner, SDC by mode, pin order | built and read back; doc/fitter3_pin_order.csv | views, check-views, pin-order |
 
 Neither level is signed off. The lane's run ends SIGNOFF OPEN on its power
-goal alone. The top's run ends SIGNOFF FAIL on one solver path 0.016 ns
-short of setup, and open on the power goal and the lane's verdict. Flat
-timing across both levels misses by up to 0.081 ns on two paths from
-rst_n. All three are listed in signoff/pending (see Status).
+goal alone, and the top's on its power goal and the lane's verdict. The
+top's sign-off before the ECO (run AD) had missed setup by 0.016 ns on one
+solver path through a weak repair buffer, which the ECO resized. Flat
+timing across both levels misses by up to 0.081 ns on two paths from rst_n.
+Both misses that remain are listed in signoff/pending (see Status).
 
 ### Power recovery (in progress)
 
@@ -183,9 +187,10 @@ revisions (the routed respin top through
 a copy with its twin register of bit 62 renamed, tools/README.rst); both
 respin changes as patches and as change scripts, their gate counts and the
 empty XOR below Metal1; the hand-off views of both revisions (built, not
-committed) and the pin order files; the three-lane derivative, both levels
-signed off with every project check, flat timing across both levels
-among them; the clean sign-off and release runs of release 1.2; the
+committed) and the pin order files; the three-lane derivative at release
+1.2, both levels signed off with every project check, flat timing across
+both levels among them; the clean sign-off and release runs of release 1.2;
+the derivative's top setup ECO on sign-off parasitics; the
 histogram port's repair at bist_en and rst_n with its three directed tests,
 and the two-lane part laid out and signed off again from it, both
 revisions, with every project check (commit 2e4d851).
@@ -206,8 +211,8 @@ Open, each listed in signoff/pending or below with its figure:
   therefore do not pass `--release`, and the design is not signed off for
   release. The release runs of both tops were tried again with the
   same command after its notes on closing were corrected, and the
-  two-lane top's again after the ingest repair, with the same result
-  (runs/signoff_full.rst, sections 7.3 and 8.4).
+  two-lane top's twice after the ingest repair, with the same result
+  (runs/signoff_full.rst, sections 7.3, 8.4 and 8.6).
 
 - Workload power of the derivative (two rows in signoff/pending): 55.09 mW
   a lane and about 217 mW for the block against 49.5 mW and 195.5 mW, so
@@ -218,12 +223,18 @@ Open, each listed in signoff/pending or below with its figure:
 
 - Flat timing of the derivative (signoff/pending, fitter3_flat_timing):
   after the ingest repair, setup at the slow corner misses by 0.081 ns on
-  rst_n to hist_tready, by 0.070 ns on rst_n into lane 0 and by 0.018 ns
-  on one solver register. The mask of hist_tready by rst_n has 20% of the
-  period, less the derates, for the 3.3 mm between the two pins; five
-  layouts and their causes are in runs/ingest_repair.rst, section 5. Flat
-  timing reports the miss as listed and fails below that figure. The
-  two-lane part's flat timing passes.
+  rst_n to hist_tready and by 0.070 ns on rst_n into lane 0. The mask of
+  hist_tready by rst_n has 20% of the period, less the derates, for the
+  3.3 mm between the two pins; seven layouts and their causes are in
+  runs/ingest_repair.rst, section 5, wider chain wires among them. Flat
+  timing runs in laypnr, which times a port budget against the reference
+  register's late latency at launch and its early latency at capture. On
+  the top alone the mask's path reads -0.059 ns there and +0.226 ns in
+  openroad's timer, which sign-off uses and which takes one latency for
+  both; a copy of flat timing in sta did not annotate the sign-off SPEFs
+  fully, so this was not measured across both levels. Flat timing reports
+  the miss as listed and fails below that figure. The two-lane part's flat
+  timing passes.
 
 Limits of what was run:
 
@@ -254,6 +265,11 @@ Limits of what was run:
   these reads stay in range or masked after reset is read from the source,
   not proved. The routed top is proved against the synthesized top, which
   is proved against the RTL (tools/README.rst).
+- The derivative top's setup ECO times the routed top in laypnr on
+  sign-off's SPEF, whose reading of paths from port to port is about 0.3 ns
+  worse than sign-off's timer (runs/ingest_repair.rst, section 5), so it
+  sets such a path aside when no resize gains on it; sign-off judges the
+  result.
 - The derivative top's routed repair keeps port margins that were set from
   flat timing of the same layout before routing (runs/fitter3.rst, section
   4.4). A layout that changes before routing needs them judged again by
@@ -291,7 +307,8 @@ change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
 proof reads. It then does the same for the three-lane derivative (make
 fitter3-test): its sources, bench, cross runs, coverage and mutants, both
-levels to GDS with the lane's sign-off extraction ahead of the top, and the
+levels to GDS with the lane's sign-off extraction ahead of the top and the
+top's setup ECO after its routing, and the
 checks of both levels, flat timing across both levels among them, with the
 lane master check of the top's scripts. The 68 steps run side by side on a
 pool of 15 cores, each with its own thread count, and each step's times go
@@ -312,9 +329,10 @@ scan checks, the scan shift simulation, the four-state reset check, the
 equivalence proofs of both revisions, the spare gate count with its
 self-test and the XOR below Metal1 of both levels. `make release` then
 applies the release bars to all six sign-off configurations.
-`make signoff-fitter3` builds the derivative's levels, signs off the lane,
-writes its timing views and signs off the top, and runs the same project
-checks and views at PART=fitter3.
+`make signoff-fitter3` builds the derivative's levels, the top's setup ECO
+among them (`make top-eco PART=fitter3`, flow/timing_eco.mk), signs off the
+lane, writes its timing views and signs off the top, and runs the same
+project checks and views at PART=fitter3.
 
 `make views` builds the hand-off views of one revision (REVISION=base or
 respin) under build/views/: the merged GDS, the abstract LEF with antenna
