@@ -17,12 +17,11 @@
 # take). A stage that finds paths under the target and resizes nothing
 # fails, and so does one whose routing ends with a violation.
 #
-# This session times port budgets against their reference register with
-# its late latency at launch and its early latency at capture, about
-# 0.3 ns apart at the slow corner, where sign-off's timer takes one
-# latency for both. A port-to-port path (rst_n to hist_tready) therefore
-# reads some 0.3 ns worse here than at sign-off, and is set aside when no
-# resize gains on it.
+# This session captures output ports at their reference register's early
+# latency, where sign-off's timer takes the late latency at which inputs
+# are launched, about 0.3 ns later at the slow corner. A port-to-port path
+# (rst_n to hist_tready) therefore reads some 0.3 ns worse here than at
+# sign-off, and is set aside when no resize gains on it.
 foreach name {ECO_BASE_ODB ECO_RESULT_ODB ECO_REPORTS ECO_THREADS ECO_LIBS_slow ECO_LIBS_fast
               ECO_SPEF_slow ECO_SPEF_fast ECO_SDC ECO_SETUP_TARGET ECO_HOLD_FLOOR ECO_MAX_MOVES
               ECO_ROUTING_TCL PROJECT_ROOT PLATFORM_DIR DONT_USE_CELLS} {
