@@ -212,15 +212,17 @@ laypnr                 2.994 / 2.709 ns            -0.059 ns
 openroad, as sign-off  2.993 / 2.993 ns            +0.226 ns
 =====================  ==========================  ==========================
 
-laypnr takes the reference register's derated late latency where the input
-is launched and its early latency where the output is captured, so a path
-from port to port pays the derates on the whole clock tree, 0.29 ns at slow.
-Sign-off's timer takes one latency for both. Flat timing therefore reads the
-two rst_n paths about 0.3 ns worse than sign-off's timer would. A copy of
-flat timing run in sta did not annotate the sign-off SPEFs fully (1,754
-drivers of the top unmatched with the SPEF's divider left as it is, 113,925
-with it set to the SPEF's), so flat timing stays in laypnr and its miss stays
-listed.
+Both timers launch an input at the reference register's derated late
+latency. laypnr captures an output at that register's early latency, where
+sign-off's timer takes the late latency again, so in laypnr a path from
+port to port pays the derates on the whole clock tree, 0.29 ns at slow.
+Flat timing therefore reads rst_n to hist_tready about 0.3 ns worse than
+sign-off's timer would. The path from rst_n into lane 0 ends at the SRAM's
+own clock pin, which both timers take at its early latency, so its -0.070
+ns stands in either. A copy of flat timing run in sta did not annotate the
+sign-off SPEFs fully (1,754 drivers of the top unmatched with the SPEF's
+divider left as it is, 113,925 with it set to the SPEF's), so flat timing
+stays in laypnr and its miss stays listed.
 
 6 Setup ECO of the Derivative's Top
 ===================================
@@ -279,5 +281,5 @@ routed repair (set_opt_config -area_per_period 10) and left the path at
   apart from the two-lane top's mutant bar (runs/signoff_full.rst, sections
   8.4 and 8.6).
 * Flat timing was not run with sign-off's timer across both levels (section
-  5), so the 0.3 ns by which the two timers differ on the rst_n paths is
-  measured on the top alone.
+  5), so the 0.3 ns by which the two timers differ on rst_n to hist_tready
+  is measured on the top alone.

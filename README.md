@@ -225,16 +225,18 @@ Open, each listed in signoff/pending or below with its figure:
   after the ingest repair, setup at the slow corner misses by 0.081 ns on
   rst_n to hist_tready and by 0.070 ns on rst_n into lane 0. The mask of
   hist_tready by rst_n has 20% of the period, less the derates, for the
-  3.3 mm between the two pins; seven layouts and their causes are in
-  runs/ingest_repair.rst, section 5, wider chain wires among them. Flat
-  timing runs in laypnr, which times a port budget against the reference
-  register's late latency at launch and its early latency at capture. On
-  the top alone the mask's path reads -0.059 ns there and +0.226 ns in
-  openroad's timer, which sign-off uses and which takes one latency for
-  both; a copy of flat timing in sta did not annotate the sign-off SPEFs
-  fully, so this was not measured across both levels. Flat timing reports
-  the miss as listed and fails below that figure. The two-lane part's flat
-  timing passes.
+  3.3 mm between the two pins, and rst_n reaches lane 0's response SRAM
+  through 1.7 mm of the top's trunk and some 1.4 ns inside the lane; seven
+  layouts and their causes are in runs/ingest_repair.rst, section 5, wider
+  chain wires among them. Flat timing runs in laypnr, which captures an
+  output port at the reference register's early latency, where sign-off's
+  timer takes the late latency at which the input was launched. On the top
+  alone the mask's path reads -0.059 ns there and +0.226 ns in openroad's
+  timer, which sign-off uses; a copy of flat timing in sta did not annotate
+  the sign-off SPEFs fully, so this was not measured across both levels.
+  The path into lane 0 ends at a register's own clock and reads the same in
+  both. Flat timing reports the miss as listed and fails below that figure.
+  The two-lane part's flat timing passes.
 
 Limits of what was run:
 
@@ -267,7 +269,7 @@ Limits of what was run:
   is proved against the RTL (tools/README.rst).
 - The derivative top's setup ECO times the routed top in laypnr on
   sign-off's SPEF, whose reading of paths from port to port is about 0.3 ns
-  worse than sign-off's timer (runs/ingest_repair.rst, section 5), so it
+  worse than sign-off's timer's (runs/ingest_repair.rst, section 5), so it
   sets such a path aside when no resize gains on it; sign-off judges the
   result.
 - The derivative top's routed repair keeps port margins that were set from
