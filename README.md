@@ -19,8 +19,8 @@ The histogram port was repaired after release 1.2: hist_tready is held
 from the edge at which bist_en is first sampled high, a pixel whose first
 beat is taken at that edge loads to its end before BIST mode, and rst_n
 masks hist_tready directly (the interface, sections 3.2, 6 and 7.1). Both
-levels of both revisions and the derivative were laid out and signed off
-again from that RTL (runs/ingest_repair.rst). A clean `make signoff` of
+levels of both revisions and of the derivative were laid out again from
+that RTL and run through sign-off (runs/ingest_repair.rst). A clean `make signoff` of
 commit 2e4d851 (runs/signoff_full.rst, section 8) gave SIGNOFF PASS for the
 four configurations of the two-lane part and passed every project check of
 both revisions. The derivative's top now ends with a setup ECO on its
@@ -113,7 +113,8 @@ goal alone, and the top's on its power goal and the lane's verdict. The
 top's sign-off before the ECO (run AD) had missed setup by 0.016 ns on one
 solver path through a weak repair buffer, which the ECO resized. Flat
 timing across both levels misses by up to 0.081 ns on two paths from rst_n.
-Both misses that remain are listed in signoff/pending (see Status).
+The power goals and the flat timing miss are listed in signoff/pending (see
+Status).
 
 ### Power recovery (in progress)
 
