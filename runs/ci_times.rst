@@ -187,3 +187,21 @@ passed with its miss reported as listed in signoff/pending:
     flat_timing: LISTED func slow: setup -0.081 ns (3 endpoints), hold 0.276 ns (0 endpoints), within the -0.081 ns that signoff/pending lists
 
 Commits after dbd8d93 change records and documents only.
+
+6 Run After the Derivative's Setup ECO
+======================================
+
+A CI run of a fresh clone of commit ad7bbc9, with an empty HOME and the lock
+beside it, ran ``.ci/run`` with the pool held to 7 cores (CI_CORES=7). All
+68 steps passed in 41 minutes. The derivative's top step now ends with the
+setup ECO, which rebuilt the routed DEF that runs AE and AF signed off byte
+for byte, and its flat timing reported the miss as listed:
+
+::
+
+    fitter3-flow-top                   4     9:09    14:34     325     748  passed
+    fitter3-flat-timing                6    14:36    16:49     133     462  passed
+    fitter3-equiv-top                  2    17:10    17:29      19      30  passed
+    flat_timing: LISTED func slow: setup -0.081 ns (2 endpoints), hold 0.276 ns (0 endpoints), within the -0.081 ns that signoff/pending lists
+
+Commits after ad7bbc9 change records, documents and one comment only.

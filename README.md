@@ -317,8 +317,9 @@ lane master check of the top's scripts. The 68 steps run side by side on a
 pool of 15 cores, each with its own thread count, and each step's times go
 to build/ci/times.txt (ci.mk, .ci/step). A CI run of a fresh clone of
 commit d3f14fd with an empty HOME passed in 29 minutes (runs/ci_times.rst),
-where release 1.2's took 95 to 109; one of commit dbd8d93 on a pool held to
-7 cores passed all 68 steps in 40 minutes.
+where release 1.2's took 95 to 109; one of commit ad7bbc9, with the
+derivative top's setup ECO, on a pool held to 7 cores passed all 68 steps
+in 41 minutes.
 
 `make signoff` runs `make signoff-fitter` and `make signoff-fitter3`, one
 part after the other; either can run alone. `make signoff-fitter` builds both levels, signs off the lane, writes the lane's
