@@ -17,7 +17,7 @@
 # take). A stage that finds paths under the target and resizes nothing
 # fails, and so does one whose routing ends with a violation.
 #
-# This session captures output ports at their reference register's early
+# The stage's timer captures output ports at their reference register's early
 # latency, where sign-off's timer takes the late latency at which inputs
 # are launched, about 0.3 ns later at the slow corner. A port-to-port path
 # (rst_n to hist_tready) therefore reads some 0.3 ns worse here than at
