@@ -283,3 +283,11 @@ routed repair (set_opt_config -area_per_period 10) and left the path at
 * Flat timing was not run with sign-off's timer across both levels (section
   5), so the 0.3 ns by which the two timers differ on rst_n to hist_tready
   is measured on the top alone.
+* The path from rst_n into lane 0 ends in the lane's response unit on two
+  sg13g2_inv_2 cells that take 0.21 and 0.24 ns. In a flat timing session
+  of run AF's layouts, the last of them (u_response/remap12780) as
+  sg13g2_inv_4 took the path from -0.070 to +0.079 ns. The lane's own flow
+  constraints (rst_n at 50% of the period) read the path at -0.093 ns on
+  the lane's sign-off parasitics, so a setup ECO of the lane against them
+  would resize it. That needs the lane signed off again and the top laid
+  out again on the new lane views, and was not done.
