@@ -1,8 +1,7 @@
 # ---------------------------------------------------------------
 # clock_report.tcl : clock arrivals at top and lane registers
 # ---------------------------------------------------------------
-set flat_load_only 1
-source [file join [file dirname [info script]] flat_timing.tcl]
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set report [open [need CLOCK_REPORT] w]
 proc say {text} {

@@ -1,8 +1,7 @@
 # ---------------------------------------------------------------
 # clock_skew.tcl : clk to axil_clk skew at the block's pins
 # ---------------------------------------------------------------
-set flat_load_only 1
-source [file join [file dirname [info script]] flat_timing.tcl]
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set skew [need SKEW_NS]
 if {![string is double -strict $skew] || $skew < 0} {

@@ -26,67 +26,96 @@ proc need_file {path what} {
 set corner    [need FLAT_CORNER]
 set mode      [need FLAT_MODE]
 set lanes     [need FLAT_LANES]
+set top_name  [need FLAT_TOP]
 set libraries [need FLAT_LIBS]
+set lefs      [need FLAT_LEFS]
 set sdc       [need_file [need FLAT_SDC] SDC]
-set lane_netlist [need_file [need FLAT_LANE_NETLIST] "lane netlist"]
-set top_netlist  [need_file [need FLAT_TOP_NETLIST] "top netlist"]
-set lane_spef    [need_file [need FLAT_LANE_SPEF] "lane SPEF"]
-set top_spef     [need_file [need FLAT_TOP_SPEF] "top SPEF"]
-set lane_source  [need FLAT_LANE_SOURCE]
-set top_source   [need FLAT_TOP_SOURCE]
+set netlist   [need_file [need FLAT_NETLIST] "joined netlist"]
+set spef      [need_file [need FLAT_SPEF] "joined SPEF"]
+set boundary  [need_file [need FLAT_BOUNDARY] "lane pin list"]
+set lane_source [need FLAT_LANE_SOURCE]
+set top_source  [need FLAT_TOP_SOURCE]
 
+foreach lef $lefs {
+    read_lef [need_file $lef LEF]
+}
 foreach library $libraries {
     read_liberty [need_file $library Liberty]
 }
 
 # ===============================================================
-# Hierarchy
+# Design
 # ===============================================================
-# Each netlist holds its own level's module alone
-proc module_of {path what} {
-    set stream [open $path]
-    set found [regexp -all -inline -line {^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)} [read $stream]]
-    close $stream
-    set names [lmap {line name} $found { set name }]
-    if {[llength $names] != 1} {
-        fail "$what $path holds [llength $names] modules, one is expected"
+# The netlist holds the top with every lane's cells under the lane
+# instance's name (flat_merge.py)
+read_verilog $netlist
+link_design $top_name
+
+# Every master in use needs a timing view
+set masters {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+}
+set unlinked [lmap master [dict keys $masters] {
+    if {[llength [get_lib_cells -quiet $master]]} continue
+    set master
+}]
+if {[llength $unlinked]} {
+    fail "[llength $unlinked] cells have no Liberty view, such as [lindex $unlinked 0]"
+}
+
+# Lane pins as the joined netlist left them: instance, pin bit,
+# direction and the top's net
+set lane_names {}
+set stream [open $boundary]
+foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 4} {
+        fail "line '$line' of $boundary is not understood"
     }
-    return [lindex $names 0]
+    set instance [lindex $line 0]
+    if {$instance ni $lane_names} {
+        lappend lane_names $instance
+    }
 }
-set top_name  [module_of $top_netlist "top netlist"]
-set lane_name [module_of $lane_netlist "lane netlist"]
-
-# Linked from Liberty alone, so a cell without a timing view leaves the
-# design unlinked rather than an empty box
-read_verilog $lane_netlist
-read_verilog $top_netlist
-if {![link_design -no_black_boxes $top_name]} {
-    fail "an instance of the netlists has no Liberty cell or module"
-}
-
-set lane_cells {}
+close $stream
+set numbers [lsort -integer [lmap name $lane_names { regsub {^g_lane\[(\d+)\]\.u_lane$} $name {\1} }]]
+set expected {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set cell [get_cells -quiet "g_lane\[$lane\].u_lane"]
-    if {[llength $cell] != 1 || [get_property $cell ref_name] ne $lane_name} {
-        fail "g_lane\[$lane\].u_lane is not an instance of $lane_name"
-    }
-    if {[llength [get_cells -quiet "g_lane\[$lane\].u_lane/*"]] == 0} {
-        fail "g_lane\[$lane\].u_lane is linked empty"
-    }
-    lappend lane_cells $cell
+    lappend expected $lane
 }
-set instances [llength [get_cells -quiet -hierarchical -filter "ref_name == $lane_name"]]
-if {$instances != $lanes} {
-    fail "$top_name holds $instances instances of $lane_name, $lanes expected"
+if {$numbers ne $expected} {
+    fail "$boundary names the lanes [join $lane_names {, }], $lanes lanes g_lane\[N\].u_lane expected"
+}
+proc level_of {pin} {
+    if {[regexp {^(g_lane\[\d+\]\.u_lane)/} [get_full_name $pin] -> lane]} {
+        return $lane
+    }
+    return top
+}
+foreach name $lane_names {
+    set count($name) 0
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(g_lane\\?\[\d+\\?\]\\?\.u_lane)(\\?/)} [$inst getName] -> lane]} {
+        set lane [string map {\\ {}} $lane]
+        if {![info exists count($lane)]} {
+            fail "$lane holds cells but is not a lane of $boundary"
+        }
+        incr count($lane)
+    }
+}
+foreach name $lane_names {
+    if {$count($name) == 0} {
+        fail "$name holds no cells"
+    }
 }
 
 # ===============================================================
 # Parasitics
 # ===============================================================
-foreach cell $lane_cells {
-    read_spef -path [get_full_name $cell] $lane_spef
-}
-read_spef $top_spef
+read_spef $spef
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
@@ -94,23 +123,28 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "the parasitic annotation report was not understood"
 }
 # A driver with nothing to drive has no net in the parasitics: an unread
-# input port, or the output of a spare cell
+# input port, or the output of a spare cell. The report names each as
+# the database does, with its escapes.
 proc drives_nothing {name} {
-    set object [get_ports -quiet $name]
-    if {[llength $object] == 1 && [get_property $object direction] ne "input"} {
+    set block [ord::get_db_block]
+    if {![regexp {^(.*[^\\])/([^/]+)$} $name -> instance pin]} {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
+            return 0
+        }
+        set net [$port getNet]
+        return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+    }
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
         return 0
     }
-    if {![llength $object]} {
-        set object [get_pins -quiet $name]
-    }
-    if {[llength $object] != 1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
         return 0
     }
-    set net [get_nets -quiet -of_objects $object]
-    if {![llength $net]} {
-        return 1
-    }
-    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1}
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1}
 }
 
 set listed {}
@@ -133,11 +167,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The clock report stops here and measures the trees itself
-if {[info exists ::flat_load_only]} {
-    return
-}
-
 # ===============================================================
 # Report
 # ===============================================================
@@ -147,19 +176,12 @@ proc say {text} {
     puts $text
 }
 
-proc level_of {pin} {
-    if {[regexp {^(g_lane\[\d+\]\.u_lane)/} [get_full_name $pin] -> lane]} {
-        return $lane
-    }
-    return top
-}
-
 say "Flat timing of $top_name with $lanes lanes, mode $mode, corner $corner"
 say "  SDC             $sdc"
-say "  lane netlist    $lane_netlist"
-say "  top netlist     $top_netlist"
-say "  lane parasitics $lane_source: $lane_spef"
-say "  top parasitics  $top_source: $top_spef"
+say "  netlist         $netlist"
+say "  parasitics      $spef"
+say "  lane source     $lane_source"
+say "  top source      $top_source"
 say "  annotation      $unannotated drivers unannotated, $partial partly"
 say ""
 
@@ -187,46 +209,26 @@ foreach {check side} $sides {
 }
 say ""
 
-# Worst paths across each lane boundary, into the lane and out of it
-say [format "%-20s %-4s %10s %10s   %s" boundary way "setup ns" "hold ns" "worst setup path"]
-foreach cell $lane_cells {
-    set name [get_full_name $cell]
-    foreach {way direction} {in input out output} {
-        set pins [get_pins -quiet -of_objects $cell -filter "direction == $direction"]
-        set line [format "%-20s %-4s" $name $way]
-        set start {}
-        foreach {check side} $sides {
-            set path [lindex [find_timing_paths -path_delay $side -through $pins -sort_by_slack \
-                                  -group_path_count 1 -endpoint_path_count 1] 0]
-            if {$path eq ""} {
-                append line [format " %10s" -]
-                continue
-            }
-            append line [format " %10.3f" [get_property $path slack]]
-            if {$check eq "setup"} {
-                set start "[get_full_name [get_property $path startpoint]] ->\
-                           [get_full_name [get_property $path endpoint]]"
-            }
-        }
-        say "$line   $start"
-    }
-}
-say ""
-
 # Levels where the paths to the 2,000 worst endpoints of each group
-# start and end
+# start and end, and the worst of them that crosses a lane's pins
 say [format "%-6s %-22s %-22s %10s %10s" check from to "worst ns" "of worst"]
 foreach {check side} $sides {
     set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 2000 -endpoint_path_count 1]
     array unset worst_of
     array unset ends_of
+    set crossing($check) {}
     foreach path $ends {
-        set key [list [level_of [get_property $path startpoint]] [level_of [get_property $path endpoint]]]
+        set from [level_of [get_property $path startpoint]]
+        set to [level_of [get_property $path endpoint]]
+        set key [list $from $to]
         set slack [get_property $path slack]
         if {![info exists worst_of($key)] || $slack < $worst_of($key)} {
             set worst_of($key) $slack
         }
         incr ends_of($key)
+        if {$from ne $to && ($crossing($check) eq "" || $slack < [lindex $crossing($check) 0])} {
+            set crossing($check) [list $slack [get_property $path startpoint] [get_property $path endpoint]]
+        }
     }
     foreach key [lsort [array names worst_of]] {
         say [format "%-6s %-22s %-22s %10.3f %10d" $check {*}$key $worst_of($key) $ends_of($key)]
@@ -243,14 +245,16 @@ foreach {check side} $sides {
 
 foreach {check side} $sides {
     with_output_to_variable text {
-        report_checks -path_delay $side -group_path_count 1 -digits 3
+        report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 3
     }
     say "Worst $check path of each group\n$text"
-    set boundary [get_pins -of_objects $lane_cells]
-    with_output_to_variable text {
-        report_checks -path_delay $side -through $boundary -group_path_count 1 -digits 3
+    if {$crossing($check) ne ""} {
+        lassign $crossing($check) slack from to
+        with_output_to_variable text {
+            report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -digits 3
+        }
+        say "Worst $check path across a lane's pins\n$text"
     }
-    say "Worst $check path across a lane boundary\n$text"
 }
 close $report
 
@@ -273,4 +277,5 @@ if {$worst_any < 0} {
     puts "flat_timing: LISTED $mode $corner: $summary, within the [format %.3f $listed] ns that signoff/pending lists"
     exit 0
 }
-puts "flat_timing: PASS $mode $corner"
+puts "flat_timing: PASS $mode $corner: $summary"
+exit 0

@@ -50,19 +50,45 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_SDC=$(FLAT_S
            FLAT_LANE_SOURCE="$(call flat_source,$(LANE_NAME),$(2))" FLAT_TOP_SOURCE="$(call flat_source,$(TOP_NAME),$(2))" \
            FLAT_REPORT=$(REVISION_REPORTS)/flat_timing_$(1)_$(2).txt
 
+# Flat timing runs in sign-off's timer on one flat netlist and SPEF per
+# corner, which flat_merge.py joins from both levels' own: each lane's
+# cells go under the lane instance's name, and each net through a lane
+# pin keeps its wire on both sides of the pin.
+TIMER_RUN   ?= openroad -no_init -exit
+FLAT_JOINED  = $(REVISION_REPORTS)/flat
+FLAT_LEFS    = $(TECH_LEF) $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+
+$(FLAT_JOINED)/$(TOP_NAME)_%.spef: $(FLAT_RECORDS) scripts/flat_merge.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/flat_merge.py --lanes $(LANES) \
+	    --top-netlist $(call flat_netlist,$(TOP_NAME),$*) --lane-netlist $(call flat_netlist,$(LANE_NAME),$*) \
+	    --top-spef $(call flat_spef,$(TOP_NAME),$*) --lane-spef $(call flat_spef,$(LANE_NAME),$*) \
+	    --netlist-out $(FLAT_JOINED)/$(TOP_NAME)_$*.v --boundary-out $(FLAT_JOINED)/$(TOP_NAME)_$*.pins \
+	    --spef-out $@.new
+	mv $@.new $@
+
+flat_joined_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LANES=$(LANES) FLAT_TOP=$(TOP_NAME) FLAT_SDC=$(FLAT_SDC_$(1)) \
+                  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_LEFS="$(FLAT_LEFS)" \
+                  FLAT_NETLIST=$(FLAT_JOINED)/$(TOP_NAME)_$(2).v FLAT_SPEF=$(FLAT_JOINED)/$(TOP_NAME)_$(2).spef \
+                  FLAT_BOUNDARY=$(FLAT_JOINED)/$(TOP_NAME)_$(2).pins \
+                  FLAT_LANE_SOURCE="$(call flat_source,$(LANE_NAME),$(2)): $(call flat_spef,$(LANE_NAME),$(2))" \
+                  FLAT_TOP_SOURCE="$(call flat_source,$(TOP_NAME),$(2)): $(call flat_spef,$(TOP_NAME),$(2))" \
+                  FLAT_REPORT=$(REVISION_REPORTS)/flat_timing_$(1)_$(2).txt
+
 .PHONY: flat-timing clock-report
-flat-timing: $(FLAT_RECORDS)
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_JOINED)/$(TOP_NAME)_$(corner).spef)
 	mkdir -p $(REVISION_REPORTS)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	    $(call flat_env,$(mode),$(corner)) $(if $(FLAT_LISTED),FLAT_LISTED_NS=$(FLAT_LISTED)) \
-	        $(PNR_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	    $(call flat_joined_env,$(mode),$(corner)) $(if $(FLAT_LISTED),FLAT_LISTED_NS=$(FLAT_LISTED)) \
+	        $(TIMER_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
 	        > $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
 	    grep -h "^flat_timing:" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log; \
 	    grep -q "^flat_timing: \(PASS\|LISTED\)" $(REVISION_REPORTS)/flat_timing_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
-# Clock trees in functional mode
+# Clock trees in functional mode, loaded as hierarchy by flat_load.tcl
 clock-report: $(FLAT_RECORDS)
 	mkdir -p $(REVISION_REPORTS)
 	@status=0; \
@@ -135,7 +161,7 @@ endef
 layout-figures:
 	$(call floorplan_defs,$(LANE_NAME) $(TOP_NAME))
 	$(PYTHON) scripts/layout_figures.py \
-	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_RESULTS)/6_final.def \
+	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_FINAL)/6_final.def \
 	    --top-start $(call floorplan_def,$(TOP_NAME)) --top-final $(TOP_FINAL)/6_final.def \
 	    --lef $(PICTURE_LEFS) $(LANE_VIEWS) --lane-pins $(LAYOUT_PINS) \
 	    --report $(REPORTS)/layout_figures.txt
@@ -144,7 +170,7 @@ layout-figures:
 layout-figures-lane:
 	$(call floorplan_defs,$(LANE_NAME))
 	$(PYTHON) scripts/layout_figures.py \
-	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_RESULTS)/6_final.def \
+	    --lane-start $(call floorplan_def,$(LANE_NAME)) --lane-final $(LANE_FINAL)/6_final.def \
 	    --lef $(PICTURE_LEFS) --lane-pins $(LAYOUT_PINS) --report $(REPORTS)/layout_figures_lane.txt
 
 # ===============================================================
