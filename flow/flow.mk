@@ -34,12 +34,22 @@ PART_SOURCES := $(PART_SOURCES_$(PART))
 PART_BUILD   := $(PART_BUILD_$(PART))
 FLOW_BUILD   ?= $(PART_BUILD)/flow
 
-# Both parts take the same constraints. The derivative's top adds
-# margins of its own to the flow's copy.
+# Both parts take the same constraints. The derivative's levels add
+# margins of their own to the layout's copies. The lane is synthesized
+# from the shared constraints alone, so that its netlist and outline
+# stay the two-lane part's.
 LANE_FLOW_SDC := constraints/fitter_lane_flow.sdc
+LANE_LAYOUT_SDC_fitter  := $(LANE_FLOW_SDC)
+LANE_LAYOUT_SDC_fitter3 := $(FLOW_BUILD)/fitter3_lane_flow.sdc
+LANE_LAYOUT_SDC := $(LANE_LAYOUT_SDC_$(PART))
 TOP_FLOW_SDC_fitter  := constraints/fitter_flow.sdc
 TOP_FLOW_SDC_fitter3 := $(FLOW_BUILD)/fitter3_flow.sdc
 TOP_FLOW_SDC  := $(TOP_FLOW_SDC_$(PART))
+
+$(LANE_LAYOUT_SDC_fitter3): constraints/fitter_lane_flow.sdc constraints/fitter3_lane_flow_margins.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(TOP_FLOW_SDC_fitter3): constraints/fitter_flow.sdc constraints/fitter3_flow_margins.sdc
 	mkdir -p $(@D)
@@ -55,7 +65,7 @@ $(TOP_ROUTED_SDC_fitter3): constraints/fitter_flow.sdc constraints/fitter3_flow_
 	mkdir -p $(@D)
 	cat $^ > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-flow_sdc       = $(if $(filter $(LANE_NAME),$(1)),$(LANE_FLOW_SDC),$(TOP_FLOW_SDC))
+flow_sdc       = $(if $(filter $(LANE_NAME),$(1)),$(LANE_LAYOUT_SDC),$(TOP_FLOW_SDC))
 signoff_sdc    = $(if $(filter $(LANE_NAME),$(1)),constraints/fitter_lane.sdc,constraints/fitter.sdc)
 
 # The two-lane top optimizes against the lane's views at the flow's

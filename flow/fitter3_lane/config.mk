@@ -10,6 +10,10 @@ export DESIGN_NICKNAME = fitter3_lane
 
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/fitter3_lane/synth/fitter3_lane.v
 
+# The flow's constraints with the margins of
+# constraints/fitter3_lane_flow_margins.sdc
+export SDC_FILE            = $(FLOW_BUILD)/fitter3_lane_flow.sdc
+
 # ===============================================================
 # Route
 # ===============================================================
