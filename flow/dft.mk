@@ -46,13 +46,13 @@ $(1)/Vscan_tb: $(SCAN_MODELS) $(3) $(SCAN_TB)
 	    > $(1).log 2>&1 || (tail -20 $(1).log; false)
 endef
 
-$(eval $(call scan_bench,$(SCAN_BUILD)/lane,,$(LANE_RESULTS)/6_final.v))
+$(eval $(call scan_bench,$(SCAN_BUILD)/lane,,$(LANE_FINAL)/6_final.v))
 $(eval $(call scan_bench,$(SCAN_BUILD)/top,+define+SCAN_TOP +define+SCAN_LANES=$(LANES),\
-    $(LANE_RESULTS)/6_final.v $(TOP_FINAL)/6_final.v))
+    $(LANE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v))
 $(eval $(call scan_bench,$(SCAN_BUILD)/cut,,$(SCAN_BUILD)/cut.v))
 
 # One link of lane chain 2 cut in a copy of the routed netlist
-$(SCAN_BUILD)/cut.v: $(LANE_RESULTS)/6_final.v $(LANE_CHAINS) tb/scan/chains.py
+$(SCAN_BUILD)/cut.v: $(LANE_FINAL)/6_final.v $(LANE_CHAINS) tb/scan/chains.py
 	mkdir -p $(@D)
 	$(PYTHON) tb/scan/chains.py cut --netlist $< --chains $(LANE_CHAINS) --chain 2 --output $@
 
@@ -115,7 +115,7 @@ scan_tree   = STAGE_ODB=$(1) TREE_FANOUT=$(TREE_FANOUT) $(PNR_RUN) tb/scan/scan_
 .PHONY: check-scan-tree check-scan-tree-lane check-scan-tree-top check-scan-tree-unbuffered
 check-scan-tree: check-scan-tree-lane check-scan-tree-top check-scan-tree-unbuffered
 
-check-scan-tree-lane: $(LANE_RESULTS)/6_final.odb
+check-scan-tree-lane: $(LANE_FINAL)/6_final.odb
 	mkdir -p $(SCAN_BUILD)
 	$(call scan_tree,$<) | tee $(SCAN_BUILD)/tree_lane.log | grep scan_enable_tree
 	tail -1 $(SCAN_BUILD)/tree_lane.log | grep -qx "scan_enable_tree: PASS"

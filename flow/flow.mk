@@ -194,10 +194,14 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_RESULTS  := $(call ORFS_RESULTS,$(LANE_NAME))
 TOP_RESULTS   := $(call ORFS_RESULTS,$(TOP_NAME))
 
-# The derivative's top ends with a setup ECO on its routed database,
-# timed on sign-off's parasitics (flow/timing_eco.mk), as the variant
-# eco; the steps after the layout read that variant. The two-lane top's
-# routed database is its final one.
+# The derivative's levels end with a setup ECO on their routed
+# databases, timed on sign-off's parasitics (flow/timing_eco.mk), as the
+# variant eco; the steps after the layout read that variant. The two-lane
+# part's routed databases are its final ones.
+LANE_FINAL_VARIANT_fitter  := base
+LANE_FINAL_VARIANT_fitter3 := eco
+LANE_FINAL_VARIANT := $(LANE_FINAL_VARIANT_$(PART))
+LANE_FINAL         := $(FLOW_BUILD)/$(LANE_NAME)/results/ihp-sg13g2/$(LANE_NAME)/$(LANE_FINAL_VARIANT)
 TOP_FINAL_VARIANT_fitter  := base
 TOP_FINAL_VARIANT_fitter3 := eco
 TOP_FINAL_VARIANT := $(TOP_FINAL_VARIANT_$(PART))
@@ -268,8 +272,8 @@ endef
 
 LANE_VIEW_SCRIPTS := flow/common/write_views.tcl flow/common/write_abstract.tcl flow/common/pin_antennas.tcl
 
-$(LANE_VIEWS): $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(call sums,$(LANE_FLOW_SDC) $(LANE_VIEW_SCRIPTS))
-	$(call lane_flow_views,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb,$(@D))
+$(LANE_VIEWS): $(LANE_FINAL)/$(LANE_VIEW_STAGE).odb $(call sums,$(LANE_FLOW_SDC) $(LANE_VIEW_SCRIPTS))
+	$(call lane_flow_views,$(LANE_FINAL)/$(LANE_VIEW_STAGE).odb,$(@D))
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
@@ -317,8 +321,8 @@ picture_run    = mkdir -p $(PICTURES) && PICTURE_DEF=$(1) PICTURE_PNG=$(PICTURES
                  timeout 600 openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$(2).log 2>&1 \
                  || (tail $(PICTURES)/$(2).log; false)
 
-$(PICTURES)/$(LANE_NAME).png: $(LANE_RESULTS)/6_final.def flow/common/picture.tcl
-	$(call picture_run,$(LANE_RESULTS)/6_final.def,$(LANE_NAME),)
+$(PICTURES)/$(LANE_NAME).png: $(LANE_FINAL)/6_final.def flow/common/picture.tcl
+	$(call picture_run,$(LANE_FINAL)/6_final.def,$(LANE_NAME),)
 
 $(PICTURES)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_PICTURE).def flow/common/picture.tcl
 	$(call picture_run,$(TOP_FINAL)/$(TOP_PICTURE).def,$(TOP_NAME),$(LANE_VIEWS))
@@ -396,6 +400,7 @@ TOP_LAST_STAGE ?= finish
 .PHONY: flow-lane flow-top
 flow-lane: $(LANE_VIEWS)
 	$(call ORFS_MAKE,$(LANE_NAME)) finish
+	$(if $(filter-out base,$(LANE_FINAL_VARIANT)),$(MAKE) lane-eco PART=$(PART))
 
 flow-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS) $(TOP_LANE_LIBS)
 	$(call ORFS_MAKE,$(TOP_NAME)) $(TOP_LAST_STAGE)

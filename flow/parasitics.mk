@@ -10,8 +10,8 @@ PARASITIC_REVISIONS := base $(if $(filter fitter,$(PART)),respin)
 
 # A level's routed file of one revision, and the sign-off configuration
 # that judges it
-# (the top's base revision is its final variant, flow.mk)
-revision_variant = $(if $(and $(filter $(TOP_NAME),$(1)),$(filter base,$(2))),$(TOP_FINAL_VARIANT),$(2))
+# (each level's base revision is its final variant, flow.mk)
+revision_variant = $(if $(filter base,$(2)),$(if $(filter $(TOP_NAME),$(1)),$(TOP_FINAL_VARIANT),$(LANE_FINAL_VARIANT)),$(2))
 revision_file    = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call revision_variant,$(1),$(2))/$(3)
 signoff_config = $(if $(filter base,$(2)),$(1),$(1)_$(2))
 

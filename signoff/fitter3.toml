@@ -22,7 +22,7 @@ gds   = "build/fitter3/flow/fitter3/results/ihp-sg13g2/fitter3/$top_variant/6_fi
 [[macro]]
 name = "fitter3_lane"
 lef  = "build/fitter3/flow/fitter3_lane/views/fitter3_lane.lef"
-gds  = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_final.gds"
+gds  = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/eco/6_final.gds"
 # The lane's timing views of each corner are written from the lane's own
 # sign-off parasitics of that corner (make lane-timing-views PART=fitter3)
 lib  = { slow = "build/fitter3/views/base/lane/fitter3_lane_slow.lib", typical = "build/fitter3/views/base/lane/fitter3_lane_typ.lib", fast = "build/fitter3/views/base/lane/fitter3_lane_fast.lib" }

@@ -2,10 +2,17 @@
 include = "signoff/fitter3_lane.limits.toml"
 design  = "build/fitter3/src/designs/fitter3_lane.json"
 
+# The lane's layout is the variant eco: the routed database after the
+# setup ECO that is timed on sign-off's parasitics (flow/timing_eco.mk).
+# That stage extracts the routed database before it with
+# -D lane_variant=base.
+[vars]
+lane_variant = "eco"
+
 [files]
 synth = "build/fitter3/flow/fitter3_lane/synth/fitter3_lane.v"
-def   = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_final.def"
-gds   = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_final.gds"
+def   = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/$lane_variant/6_final.def"
+gds   = "build/fitter3/flow/fitter3_lane/results/ihp-sg13g2/fitter3_lane/$lane_variant/6_final.gds"
 
 # Every lane port is registered on both sides of the boundary, and each
 # side gets 40% of the period

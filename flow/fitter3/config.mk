@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = fitter3
 export LANE_MASTER     = fitter3_lane
 
 LANE_VIEWS := $(FLOW_BUILD)/fitter3_lane/views
-LANE_GDS   := $(FLOW_BUILD)/fitter3_lane/results/ihp-sg13g2/fitter3_lane/base/6_final.gds
+LANE_GDS   := $(FLOW_BUILD)/fitter3_lane/results/ihp-sg13g2/fitter3_lane/eco/6_final.gds
 
 # ===============================================================
 # Inputs
