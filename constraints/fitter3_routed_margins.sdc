@@ -33,3 +33,8 @@ set_input_delay  {*}$core_arrival -max [expr {$core_budget + $flat_setup_shift}]
 set_output_delay {*}$core_arrival -min [expr {-$flat_hold_shift}] [get_ports hist_tready]
 set_output_delay {*}$core_arrival -min [expr {-$flat_hold_shift}] $result_outputs
 set_output_delay {*}$core_arrival -min [expr {-$flat_hold_shift}] $core_outputs
+
+# Sign-off's extraction at the fast corner read the top's hold into the
+# lanes' histogram pins 0.11 ns worse than this repair's own, so every
+# path captured at a lane's clock pin keeps 0.15 ns more for hold.
+set_clock_uncertainty -hold [expr {0.05 + 0.15}] [get_pins -of_objects [get_cells g_lane*] -filter "name == clk"]
