@@ -57,8 +57,8 @@ foreach cell $cells {
     set gap   [expr {$target - [pin_arrival $pin] - $lane_insertion}]
     puts [format "lane_clock_match: [$inst getName] latest sink %.3f ns ahead of the top's registers" $gap]
     while {$gap > 0.05 - $lag} {
-        if {$added == 8} {
-            error "lane_clock_match: [$inst getName] still $gap ns ahead after 8 buffers"
+        if {$added == 10} {
+            error "lane_clock_match: [$inst getName] still $gap ns ahead after 10 buffers"
         }
         set root [$iterm getNet]
         set net  [odb::dbNet_create $block "[$inst getName]_clk_match_[incr added]"]
