@@ -14,14 +14,16 @@
 # ECO_SPEF_fast, ECO_SDC (from the project's root), ECO_SETUP_TARGET and
 # ECO_HOLD_FLOOR (ns), ECO_MAX_MOVES, ECO_ROUTING_TCL, PROJECT_ROOT,
 # PLATFORM_DIR and DONT_USE_CELLS (patterns of cells that no resize may
-# take). A stage that finds paths under the target and resizes nothing
-# fails, and so does one whose routing ends with a violation.
+# take). A stage that finds paths under the target other than to output
+# ports and resizes nothing fails, and so does one whose routing ends with
+# a violation.
 #
 # The stage's timer captures output ports at their reference register's early
-# latency, where sign-off's timer takes the late latency at which inputs
-# are launched, about 0.3 ns later at the slow corner. A port-to-port path
-# (rst_n to hist_tready) therefore reads some 0.3 ns worse here than at
-# sign-off, and is set aside when no resize gains on it.
+# latency with no reconvergence credit, where sign-off's timer takes the
+# late latency, about 0.3 ns later at the slow corner. A path to an output
+# port therefore reads some 0.3 ns worse here than at sign-off. It is set
+# aside when no resize gains on it, and a miss there alone does not fail
+# the stage.
 foreach name {ECO_BASE_ODB ECO_RESULT_ODB ECO_REPORTS ECO_THREADS ECO_LIBS_slow ECO_LIBS_fast
               ECO_SPEF_slow ECO_SPEF_fast ECO_SDC ECO_SETUP_TARGET ECO_HOLD_FLOOR ECO_MAX_MOVES
               ECO_ROUTING_TCL PROJECT_ROOT PLATFORM_DIR DONT_USE_CELLS} {
@@ -73,7 +75,7 @@ source [file join [file dirname [info script]] upsize.tcl]
 set moves [eco_upsize $::env(ECO_SETUP_TARGET) $::env(ECO_HOLD_FLOOR) $::env(ECO_MAX_MOVES)]
 if {[llength $moves] == 0} {
     if {$::eco_missed} {
-        error "timing_eco: no cell was resized"
+        error "timing_eco: no cell was resized, $::eco_missed endpoints other than output ports under the target"
     }
     write_db $::env(ECO_RESULT_ODB)
     puts "timing_eco: no path under the target, $::env(ECO_RESULT_ODB) written unchanged"

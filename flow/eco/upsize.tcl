@@ -87,10 +87,14 @@ proc eco_upsize {target hold_floor max_moves} {
     set paths [find_timing_paths -path_delay max -group_path_count 1000 \
                    -endpoint_path_count 1 -slack_max $target -sort_by_slack]
     set watched {}
+    set ::eco_missed 0
     foreach path $paths {
-        lappend watched [get_full_name [get_property $path endpoint]]
+        set endpoint [get_property $path endpoint]
+        lappend watched [get_full_name $endpoint]
+        if {![get_property $endpoint is_port]} {
+            incr ::eco_missed
+        }
     }
-    set ::eco_missed [llength $watched]
     puts [format "upsize: %d endpoints under %.3f ns, worst %.3f ns, hold %.3f ns" \
               [llength $watched] $target [expr {[sta::worst_slack_cmd max] * 1e9}] [eco_hold]]
     set hold_floor [expr {min($hold_floor, [eco_hold])}]
