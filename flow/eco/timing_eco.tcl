@@ -78,8 +78,8 @@ if {[llength $moves] == 0} {
         error "timing_eco: no cell was resized, $::eco_missed endpoints other than output ports under the target"
     }
     write_db $::env(ECO_RESULT_ODB)
-    puts "timing_eco: no path under the target, $::env(ECO_RESULT_ODB) written unchanged"
-    return
+    puts "timing_eco: no cell resized, no register or macro pin under the target, $::env(ECO_RESULT_ODB) written unchanged"
+    exit 0
 }
 eco_report resized
 
