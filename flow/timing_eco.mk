@@ -18,10 +18,11 @@ TIMING_ECO_SCRIPTS :=  flow/eco/timing_eco.tcl flow/eco/upsize.tcl flow/common/r
 # Stage of one level
 # ===============================================================
 # Arguments: level, its base results, its final results, the variable
-# by which its sign-off configuration names the layout, the sign-off
-# SDC, the Liberty of the slow and of the fast corner, and further
-# inputs. Sign-off's extraction of the routed database before the ECO
-# sets that variable to base.
+# by which its sign-off configuration names the layout, the SDC, the
+# Liberty of the slow and of the fast corner, further inputs of the
+# extraction and further inputs of the ECO by content, the SDC's sources
+# among them. Sign-off's extraction of the routed database before the
+# ECO sets that variable to base.
 define timing_eco_rules
 $(1)_ECO_PARASITICS := $$(SIGNOFF_BUILD)/$(1).routed.parasitics
 $(1)_ECO_LOGS       := $$(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$$(notdir $(3))
@@ -35,7 +36,7 @@ $$($(1)_ECO_PARASITICS).sums: $$(call sums,signoff/$(1).toml $(2)/6_final.def $(
 	@test -s $$(call $(1)_ECO_SPEF,fast) || (echo "timing_eco: no fast SPEF $$(call $(1)_ECO_SPEF,fast)"; false)
 	cat $$^ > $$@
 
-$(3)/6_1_fill.odb: $(2)/6_final.odb $$($(1)_ECO_PARASITICS).sums $$(call sums,$$(TIMING_ECO_SCRIPTS) $(5) $(8))
+$(3)/6_1_fill.odb: $(2)/6_final.odb $(5) $$($(1)_ECO_PARASITICS).sums $$(call sums,$$(TIMING_ECO_SCRIPTS) $(9))
 	mkdir -p $$(@D) $$($(1)_ECO_LOGS) $$($(1)_ECO_REPORTS)
 	ECO_BASE_ODB=$(2)/6_final.odb ECO_RESULT_ODB=$$@ ECO_REPORTS=$$($(1)_ECO_REPORTS) ECO_THREADS=$$(TIMING_ECO_THREADS) \
 	    ECO_LIBS_slow="$(6)" ECO_LIBS_fast="$(7)" \
@@ -63,14 +64,24 @@ endef
 # cells and SRAMs, the top with the top's and the lane's timing views
 ifneq ($(LANE_FINAL_VARIANT),base)
 $(eval $(call timing_eco_rules,$(LANE_NAME),$(LANE_RESULTS),$(LANE_FINAL),lane_variant,constraints/fitter_lane.sdc,\
-    $(call corner_libs,slow),$(call corner_libs,fast),))
+    $(call corner_libs,slow),$(call corner_libs,fast),,constraints/fitter_lane.sdc))
 endif
 
 ifneq ($(TOP_FINAL_VARIANT),base)
-$(eval $(call timing_eco_rules,$(TOP_NAME),$(TOP_RESULTS),$(TOP_FINAL),top_variant,constraints/fitter.sdc,\
+# The derivative's top keeps the input margin that flat timing across
+# both levels needs (constraints/fitter3_eco_margins.sdc)
+TOP_ECO_SDC := $(FLOW_BUILD)/$(TOP_NAME)_eco.sdc
+
+$(TOP_ECO_SDC): constraints/fitter.sdc constraints/$(TOP_NAME)_eco_margins.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(eval $(call timing_eco_rules,$(TOP_NAME),$(TOP_RESULTS),$(TOP_FINAL),top_variant,$(TOP_ECO_SDC),\
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib $(filter %_slow.lib,$(TOP_LANE_LIBS)),\
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_fast).lib $(filter %_fast.lib,$(TOP_LANE_LIBS)),\
-    $(LANE_VIEWS) $(TOP_LANE_LIBS)))
+    $(LANE_VIEWS) $(TOP_LANE_LIBS),\
+    constraints/fitter.sdc constraints/$(TOP_NAME)_eco_margins.sdc $(LANE_VIEWS) $(TOP_LANE_LIBS)))
 endif
 
 .PHONY: lane-eco top-eco
