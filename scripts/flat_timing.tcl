@@ -236,27 +236,28 @@ foreach {check side} $sides {
 }
 say ""
 
+# The timer writes its path reports to the report file itself
+close $report
+set report_path [need FLAT_REPORT]
 foreach {check side} $sides {
-    with_output_to_variable text {
-        report_checks -path_delay $side -group_path_count 25 -endpoint_path_count 1 -format end -digits 3
-    }
-    say "Worst $check endpoints\n$text"
+    set report [open $report_path a]
+    puts $report "Worst $check endpoints"
+    close $report
+    report_checks -path_delay $side -group_path_count 25 -endpoint_path_count 1 -format end -digits 3 >> $report_path
 }
-
 foreach {check side} $sides {
-    with_output_to_variable text {
-        report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 3
-    }
-    say "Worst $check path of each group\n$text"
+    set report [open $report_path a]
+    puts $report "Worst $check path of each group"
+    close $report
+    report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 3 >> $report_path
     if {$crossing($check) ne ""} {
         lassign $crossing($check) slack from to
-        with_output_to_variable text {
-            report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -digits 3
-        }
-        say "Worst $check path across a lane's pins\n$text"
+        set report [open $report_path a]
+        puts $report "Worst $check path across a lane's pins"
+        close $report
+        report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -digits 3 >> $report_path
     }
 }
-close $report
 
 # ===============================================================
 # Verdict
