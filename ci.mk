@@ -46,14 +46,15 @@ $(eval $(call ci_step,solver-bench,              fitter,  2, solver-bench))
 $(eval $(call ci_step,xcheck,                    fitter,  2, xcheck))
 $(eval $(call ci_step,equiv-rename-selftest,     fitter,  1, equiv-rename-selftest))
 
-# The derivative's levels to GDS, the lane's sign-off extraction ahead of
-# the top, then the checks of both levels. This is the longest path.
+# The derivative's levels to GDS, the lane's setup ECO and sign-off
+# extraction ahead of the top, then the checks of both levels. This is
+# the longest path.
 $(eval $(call ci_step,fitter3-src,               fitter,  1, fitter3-src))
 $(eval $(call ci_step,fitter3-synth-lane,        fitter3, 1, synth-lane,          fitter3-src))
 $(eval $(call ci_step,fitter3-synth-top,         fitter3, 1, synth-top,           fitter3-src))
 $(eval $(call ci_step,fitter3-lane-finish,       fitter3, 4, lane-finish,         fitter3-synth-lane fitter3-synth-top))
-$(eval $(call ci_step,fitter3-lane-timing-views, fitter3, 6, lane-timing-views,   fitter3-lane-finish))
-$(eval $(call ci_step,fitter3-flow-lane,         fitter3, 1, flow-lane,           fitter3-lane-finish))
+$(eval $(call ci_step,fitter3-flow-lane,         fitter3, 4, flow-lane,           fitter3-lane-finish))
+$(eval $(call ci_step,fitter3-lane-timing-views, fitter3, 6, lane-timing-views,   fitter3-flow-lane))
 $(eval $(call ci_step,fitter3-flow-top,          fitter3, 4, flow-top,            fitter3-flow-lane fitter3-lane-timing-views))
 $(eval $(call ci_step,fitter3-flat-timing,       fitter3, 6, flat-timing,         fitter3-flow-top))
 $(eval $(call ci_step,fitter3-clock-skew,        fitter3, 2, clock-skew clock-skew-broken, fitter3-flat-timing))

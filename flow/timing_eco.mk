@@ -60,11 +60,22 @@ endef
 # ===============================================================
 # Levels
 # ===============================================================
-# The lane is timed with its own sign-off constraints and the kit's
-# cells and SRAMs, the top with the top's and the lane's timing views
+# The lane is timed with the kit's cells and SRAMs, the top with its own
+# and the lane's timing views, each against its sign-off constraints and
+# margins of its own
 ifneq ($(LANE_FINAL_VARIANT),base)
-$(eval $(call timing_eco_rules,$(LANE_NAME),$(LANE_RESULTS),$(LANE_FINAL),lane_variant,constraints/fitter_lane.sdc,\
-    $(call corner_libs,slow),$(call corner_libs,fast),,constraints/fitter_lane.sdc))
+# The derivative's lane keeps the output margin that its scan outputs
+# need at the top's ports (constraints/fitter3_lane_eco_margins.sdc)
+LANE_ECO_SDC := $(FLOW_BUILD)/$(LANE_NAME)_eco.sdc
+
+$(LANE_ECO_SDC): constraints/fitter_lane.sdc constraints/$(LANE_NAME)_eco_margins.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(eval $(call timing_eco_rules,$(LANE_NAME),$(LANE_RESULTS),$(LANE_FINAL),lane_variant,$(LANE_ECO_SDC),\
+    $(call corner_libs,slow),$(call corner_libs,fast),,\
+    constraints/fitter_lane.sdc constraints/$(LANE_NAME)_eco_margins.sdc))
 endif
 
 ifneq ($(TOP_FINAL_VARIANT),base)
