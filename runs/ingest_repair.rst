@@ -200,7 +200,7 @@ but the first, whose leg was routed differently and took 0.241 ns against
 resistance, sets the chain's speed, so wider wires do not help. Run M did
 not route.
 
-Flat timing runs in laypnr. Its timer and sign-off's timer read the port
+Flat timing runs in the router's session. Its timer and sign-off's timer read the port
 budgets differently, as the same top alone (the layout of section 6, with
 its sign-off parasitics) shows:
 
@@ -208,13 +208,13 @@ its sign-off parasitics) shows:
 Timer                  Reference register's        rst_n to hist_tready
                        latency, launch / capture
 =====================  ==========================  ==========================
-laypnr                 2.994 / 2.709 ns            -0.059 ns
+router                 2.994 / 2.709 ns            -0.059 ns
 openroad, as sign-off  2.993 / 2.993 ns            +0.226 ns
 =====================  ==========================  ==========================
 
 Both timers launch an input at the reference register's derated late
-latency. laypnr captures an output at that register's early latency, where
-sign-off's timer takes the late latency again, so in laypnr a path from
+latency. The router's timer captures an output at that register's early latency, where
+sign-off's timer takes the late latency again, so in the router's timer a path from
 port to port pays the derates on the whole clock tree, 0.29 ns at slow.
 Flat timing therefore reads rst_n to hist_tready about 0.3 ns worse than
 sign-off's timer would. The path from rst_n into lane 0 ends at the SRAM's
@@ -222,7 +222,7 @@ own clock pin, which both timers take at its early latency, so its -0.070
 ns stands in either. A copy of flat timing run in sta did not annotate the
 sign-off SPEFs fully (1,754 drivers of the top unmatched with the SPEF's
 divider left as it is, 113,925 with it set to the SPEF's), so flat timing
-stays in laypnr and its miss stays listed.
+stays in the router's session and its miss stays listed.
 
 6 Setup ECO of the Derivative's Top
 ===================================
