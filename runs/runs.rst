@@ -333,3 +333,83 @@ paths and the reports.
      - 0
      - not recorded
      - ingest_repair.rst, section 6
+   * - 19
+     - fitter3_lane
+     - routed (run N), reset margin in synthesis and layout
+     - -0.032 (sign-off)
+     - not recorded
+     - +0.082 (sign-off)
+     - 0
+     - 0
+     - die 1,524,560 (over the limit)
+     - reset_paths.rst
+   * - 20
+     - fitter3_lane
+     - routed (run O), reset margin in layout alone
+     - -0.166 (ECO's timer on sign-off parasitics)
+     - not recorded
+     - +0.084 (same)
+     - 0
+     - 0
+     - die 1,522,871
+     - reset_paths.rst
+   * - 21
+     - fitter3_lane
+     - routed, then setup ECO (run P), signed off as run AG
+     - +0.018 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - die 1,522,871
+     - reset_paths.rst
+   * - 22
+     - fitter3_lane
+     - routed, then setup ECO with the scan output margin (run U), signed off as run AH
+     - +0.018 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - die 1,522,871
+     - reset_paths.rst
+   * - 23
+     - fitter3
+     - routed (run Q) over run N's lane
+     - -0.048 after the ECO (ECO's timer)
+     - not recorded
+     - -0.008 (ECO's timer)
+     - 0
+     - 0
+     - not recorded
+     - reset_paths.rst
+   * - 24
+     - fitter3
+     - detailed route stopped (run R), lane hold margin in every stage
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - antenna on the net into lane 1's scan_in[1]
+     - not recorded
+     - reset_paths.rst
+   * - 25
+     - fitter3
+     - routed (runs S and T), lane hold margin in the routed repair
+     - -0.109 flat (rst_n into u_ingest)
+     - not recorded
+     - +0.083 (ECO's timer)
+     - 0
+     - 0
+     - not recorded
+     - reset_paths.rst
+   * - 26
+     - fitter3
+     - routed, then setup ECO with the flat input margin (run V), signed off as run AI
+     - +0.107 (sign-off), +0.018 flat
+     - 0
+     - +0.082 (sign-off and flat)
+     - 0
+     - 0
+     - die 6,945,786
+     - reset_paths.rst

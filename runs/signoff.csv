@@ -20,36 +20,36 @@ fitter3,bench_cycles,122534
 fitter3,bench_lanes,3
 fitter3,bench_latency_cycles,18500
 fitter3,bench_pixel_cycles,2800
-fitter3,cell_area_um2,1.17883e+06
+fitter3,cell_area_um2,1.18037e+06
 fitter3,core_area_um2,6.70341e+06
 fitter3,die_area_um2,6.94579e+06
 fitter3,excepted_endpoints,0
 fitter3,exceptions,4
-fitter3,hold_slack_ns,0.039017
+fitter3,hold_slack_ns,0.081774
 fitter3,lane_cycles_per_pixel,8400
 fitter3,period_ns,6.451
-fitter3,power_mw,217.097
-fitter3,setup_slack_ns,0.102373
+fitter3,power_mw,215.561
+fitter3,setup_slack_ns,0.106869
 fitter3,synth_cells,47844
 fitter3,timed_endpoints,45574
-fitter3,wire_length_um,4.19293e+06
+fitter3,wire_length_um,4.21784e+06
 fitter3_lane,bench_cycles,122534
 fitter3_lane,bench_lanes,3
 fitter3_lane,bench_latency_cycles,18500
 fitter3_lane,bench_pixel_cycles,2800
-fitter3_lane,cell_area_um2,699852
+fitter3_lane,cell_area_um2,682935
 fitter3_lane,core_area_um2,1.49878e+06
 fitter3_lane,die_area_um2,1.52287e+06
 fitter3_lane,excepted_endpoints,12
 fitter3_lane,exceptions,6
-fitter3_lane,hold_slack_ns,0.083934
+fitter3_lane,hold_slack_ns,0.085851
 fitter3_lane,max_delays_ns,2
 fitter3_lane,period_ns,6.451
-fitter3_lane,power_mw,55.0903
-fitter3_lane,setup_slack_ns,0.120131
+fitter3_lane,power_mw,54.486
+fitter3_lane,setup_slack_ns,0.018299
 fitter3_lane,synth_cells,44944
 fitter3_lane,timed_endpoints,14174
-fitter3_lane,wire_length_um,2.7282e+06
+fitter3_lane,wire_length_um,2.69567e+06
 fitter_lane,bench_cycles,173770
 fitter_lane,bench_lanes,2
 fitter_lane,bench_latency_cycles,18500

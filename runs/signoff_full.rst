@@ -616,3 +616,78 @@ section 8.1, whose two-lane layouts are those of HEAD. It took 17 minutes
 and ended as in section 8.4: 25 of 30 mutants caught against the bar of 26,
 the survivors 1, 4, 13, 28 and 29, and the analysis of mutant 28 stopped at
 its CPU limit at frame 54 after 14.1 s. The row stays.
+
+8.7 Derivative with the Reset Paths Closed
+------------------------------------------
+
+The derivative was laid out again with its lane's reset margin, a setup
+ECO at each level and the top's input margin for flat timing
+(runs/reset_paths.rst). Each level was signed off in the working clone at
+commit 658b397, the lane at eight threads and the top at six, with
+``--record``. Run AG signed off the lane of run P in that record, before
+its scan outputs were sped up, and ended as run AH.
+
+=====  ==================  ==============  =================================================
+Run    Configuration       Time            Verdict
+=====  ==================  ==============  =================================================
+AG     fitter3_lane        25 min          SIGNOFF OPEN, 28 passed, open: goals (power)
+AH     fitter3_lane        24 min          SIGNOFF OPEN, 28 passed, open: goals (power)
+AI     fitter3             27 min          SIGNOFF OPEN, 28 passed, open: levels (the
+                                           lane's OPEN), goals (power)
+=====  ==================  ==============  =================================================
+
+::
+
+    SIGNOFF OPEN fitter3_lane (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN fitter3 (not signed off): 28 passed; open: levels, goals; not applicable: frozen, rebuilt, faults, record
+            fail power_mw: 215.56 (at most 195.5) [open: release 1.2's block reads 217.23 mW against 195.5. ...]
+
+Both runs are open only on the power goals that signoff/pending lists
+(lane 54.49 mW, block 215.56 mW), and the top also on the lane's verdict.
+Setup and hold pass at both levels in both modes:
+
+================  ===============  ===============
+Slack, func mode  fitter3_lane     fitter3
+================  ===============  ===============
+Setup, slow       +0.018 ns        +0.107 ns
+Hold, fast        +0.086 ns        +0.082 ns
+================  ===============  ===============
+
+The project checks of the derivative ran afterwards in the same build, one
+after the other, and all passed:
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+flat-timing         in sign-off's timer on the joined netlist and SPEF, with no
+                    pending row: func setup +0.018 ns and hold +0.240 ns at
+                    slow, hold +0.082 ns at fast; shift +6.792 ns and
+                    +0.082 ns; PASS in all four sessions
+clock-report        written at both corners
+clock-skew          every path between clk and axil_clk meets setup and hold
+                    with axil_clk 0.15 ns early and late; margins at zero skew
+                    0.85 ns late and 0.63 ns early at slow, 0.32 ns late and
+                    0.24 ns early at fast; the broken run fails as it must
+equiv               lane 1,071 compare points, synthesized and routed (the
+                    ECO's variant); top 817 against the RTL, routed top (the
+                    ECO's variant) 33,430 against the synthesized top; the
+                    negative proof is rejected
+scan-sim            all 17 chains shift exactly their length; the cut chain
+                    fails as it must
+check-route         both levels: no router violation, overflow or antenna,
+                    the top's flow finishing at +0.052 ns setup and +0.084 ns
+                    hold
+check-spares,       pass, and their broken cases fail
+check-scan-tree
+xcheck,             pass
+check-lane-master,
+layout-figures
+check-pin-order     doc/fitter3_pin_order.csv, regenerated from the new top,
+                    matches the routed DEF
+ir-sum              lane plus top at the lanes' pins: VDD 0.09%, VSS 0.09%;
+                    the top's worst anywhere 0.17% and 0.19%; PASS
+views,              built from the lanes' and the top's eco variants and read
+check-views         back
+==================  =============================================================
+
+The derivative is still not signed off, because of the power goals.

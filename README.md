@@ -25,12 +25,16 @@ commit 2e4d851 (runs/signoff_full.rst, section 8) gave SIGNOFF PASS for the
 four configurations of the two-lane part and passed every project check of
 both revisions. The derivative's top now ends with a setup ECO on its
 routed database, timed on sign-off's own extraction of it
-(runs/ingest_repair.rst, section 6). A `make signoff-fitter3` of commit
-1ec9d2c (runs/signoff_full.rst, section 8.5) left both derivative levels
+(runs/ingest_repair.rst, section 6). The derivative was then laid out
+again so that every path from rst_n meets flat timing across both levels:
+its lane's reset paths are laid out with the top's wire to them in hand,
+its lane ends with a setup ECO of its own, and flat timing runs in
+sign-off's timer (runs/reset_paths.rst). Both derivative levels are
 SIGNOFF OPEN on their listed power goals alone, with setup and hold met,
-and passed every project check, flat timing with its listed miss of
-0.081 ns on two paths from rst_n. The derivative is therefore not signed
-off (see below and Status). No release has been made of this state.
+and every project check passes, flat timing among them
+(runs/signoff_full.rst, section 8.7, commit 658b397). The derivative is
+therefore not signed off (see below and Status). No release has been made
+of this state.
 
 Release 1.2 is commit 4d0ec43. It covers both parts: the two-lane block
 in both revisions and the three-lane derivative fitter3 (below). A `make
@@ -86,21 +90,21 @@ with the ingest repair.
 ![three-lane top: three lanes stacked north to south, the east column with the solver at mid-height](runs/pictures/fitter3_routed.png)
 
 The table below gives the derivative's targets with the figures of the
-sign-off and project checks after the ingest repair and the top's setup ECO
-(runs/signoff_full.rst, section 8.5: runs AE and AF of commit 1ec9d2c).
+sign-off and project checks of its layout with the reset paths closed
+(runs/signoff_full.rst, section 8.7: runs AH and AI of commit 658b397).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | at least 0 at both levels and flat | lane +0.120 ns; top +0.102 ns; flat -0.081 ns on rst_n to hist_tready and -0.070 ns on rst_n into lane 0 (listed) | sign-off of each level; flat-timing |
-| Hold, fast corner | at least 0 at both levels and flat | lane +0.084 ns, top +0.039 ns; flat +0.019 ns | as above |
+| Setup, slow corner | at least 0 at both levels and flat | lane +0.018 ns; top +0.107 ns; flat +0.018 ns (a path inside the lanes); from rst_n +0.204 ns to hist_tready, +0.363 ns into the lanes and +0.297 ns into the top's registers | sign-off of each level; flat-timing |
+| Hold, fast corner | at least 0 at both levels and flat | lane +0.086 ns, top +0.082 ns; flat +0.082 ns | as above |
 | Throughput | at most 2,800 cycles a pixel | 2,800.00 over 5 whole periods, the same with the window moved by one result and by one period | bench, workload run |
 | Latency | exactly 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
 | Memories | 18 SRAMs | 18 (six a lane) | design |
 | Outline | 2:1, under 7 mm2, 62% at the start | die 3,727.20 x 1,863.54 um (6.946 mm2), lane 2,599.20 x 585.90 um (1.523 mm2, limit 1.53); lane 61.9% at the start | runs/fitter3.rst; layout-figures |
 | Cells | at most 52,000 a lane, 92,000 own at the top | 44,944 a lane, 47,844 at the top | sign-off size check |
 | Routing and DRC | 0 markers | 0 router violations and 0 DRC markers at both levels (the top with the kit's main rules), the ECO's routing included | check-route; sign-off of each level |
-| Static IR | 1.5% a level, 3% a rail summed | 0.11% on VDD and on VSS summed at the lanes' pins; the top's worst anywhere 0.16% and 0.19% | ir-sum |
-| Power | lane 49.5 mW, block 195.5 mW | lane 55.09 mW, block 217.10 mW (listed) | sign-off power check |
+| Static IR | 1.5% a level, 3% a rail summed | 0.09% on VDD and on VSS summed at the lanes' pins; the top's worst anywhere 0.17% and 0.19% | ir-sum |
+| Power | lane 49.5 mW, block 195.5 mW | lane 54.49 mW, block 215.56 mW (listed) | sign-off power check |
 | Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 100% and 100% | sign-off of each level |
 | Mutants | 26 of 30 and 14 of 20 | top 24 of 30 by the design file's bench alone and 19 of 20 control mutants; lane 26 of 30 and 17 of 20 | sign-off of each level; runs/mutants.rst |
 | Scan | 17 chains | all 17 shift in simulation | scan-sim |
@@ -110,11 +114,18 @@ sign-off and project checks after the ingest repair and the top's setup ECO
 
 Neither level is signed off. The lane's run ends SIGNOFF OPEN on its power
 goal alone, and the top's on its power goal and the lane's verdict. The
-top's sign-off before the ECO (run AD) had missed setup by 0.016 ns on one
-solver path through a weak repair buffer, which the ECO resized. Flat
-timing across both levels misses by up to 0.081 ns on two paths from rst_n.
-The power goals and the flat timing miss are listed in signoff/pending (see
-Status).
+power goals are listed in signoff/pending (see Status).
+
+Both levels of the derivative end with a setup ECO on their routed
+databases, timed on sign-off's own extraction (flow/timing_eco.mk). The
+lane's resizes 12 cells: weak repair buffers in its accumulator and on its
+scan outputs, which the top carries to the south edge with the lanes'
+clock lag against them. The top's keeps the margin that flat timing needs
+on its inputs, because across both levels the port budgets count from the
+lanes' registers too. rst_n enters every lane unregistered and masks every
+SRAM enable there, so the lane lays out its reset paths against rst_n at
+50% of the period plus 0.40 ns (constraints/fitter3_lane_flow_margins.sdc).
+The pin order file changed with this layout.
 
 ### Power recovery (in progress)
 
@@ -124,7 +135,8 @@ most 49.5 mW for the lane and 195.5 mW for the block, from release 1.2's
 estimate (make power-report) are in runs/power.rst. The changes are
 patches under derivative/power/held/ with their rows in the design review,
 section 3, and all of them are held, so the derivative is release 1.2's
-design with the ingest repair, and release 1.3 has not been made.
+design with the ingest repair, laid out again with its reset paths
+closed, and release 1.3 has not been made.
 
 - The lane's patches (clock gates on the lane control's registers, the SRAM
   read registers and the generator's data, and one SRAM read per bin in
@@ -149,8 +161,8 @@ are given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.212 ns; respin lane +0.028 ns, top +0.212 ns; flat across both levels +0.026 ns (base), +0.027 ns (respin) | runs/signoff_full.rst |
-| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.089 ns; respin lane +0.098 ns, top +0.089 ns; flat +0.042 ns (base), +0.041 ns (respin) | runs/signoff_full.rst |
+| Core clock, slow corner | 155 MHz (6.451 ns), 190 ps setup uncertainty, 5% OCV | setup slack: base lane +0.027 ns, top +0.212 ns; respin lane +0.028 ns, top +0.212 ns; flat across both levels +0.027 ns (base), +0.028 ns (respin), timed in sign-off's timer (runs/reset_paths.rst, section 5) | runs/signoff_full.rst |
+| Hold, fast corner | 50 ps uncertainty | base lane +0.098 ns, top +0.089 ns; respin lane +0.098 ns, top +0.089 ns; flat +0.089 ns (base), +0.089 ns (respin), as above | runs/signoff_full.rst |
 | Lanes | 2 to 5, nearest 118,000 cells | 2 (118,259 logic cells over both levels) | runs/signoff_full.rst |
 | Throughput | one pixel per 8,400/LANES cycles | 4,200 cycles per pixel at two lanes (8,400 per lane), over whole periods in steady state | all four configurations signed off again with `--record` at commit 8f316d5 (runs/throughput.rst) |
 | Latency | 18,500 cycles | 18,500 cycles, every pixel | bench, workload run |
@@ -194,7 +206,11 @@ both levels among them; the clean sign-off and release runs of release 1.2;
 the derivative's top setup ECO on sign-off parasitics; the
 histogram port's repair at bist_en and rst_n with its three directed tests,
 and the two-lane part laid out and signed off again from it, both
-revisions, with every project check (commit 2e4d851).
+revisions, with every project check (commit 2e4d851); the derivative's
+paths from rst_n, into every lane and to its ports, closed across both
+levels in a new layout of both derivative levels with a setup ECO at each,
+and flat timing measured in sign-off's timer on a netlist and SPEF joined
+from both levels (runs/reset_paths.rst, commit 658b397).
 
 Open, each listed in signoff/pending or below with its figure:
 
@@ -215,29 +231,13 @@ Open, each listed in signoff/pending or below with its figure:
   two-lane top's twice after the ingest repair, with the same result
   (runs/signoff_full.rst, sections 7.3, 8.4 and 8.6).
 
-- Workload power of the derivative (two rows in signoff/pending): 55.09 mW
-  a lane and about 217 mW for the block against 49.5 mW and 195.5 mW, so
+- Workload power of the derivative (two rows in signoff/pending): 54.49 mW
+  a lane and 215.56 mW for the block against 49.5 mW and 195.5 mW (runs AH
+  and AI), so
   the derivative's sign-off runs end OPEN on that goal alone. The held lane
   patches reached 47.04 mW before the ingest repair, but the top did not
   close timing with them, and the top's own gating did not route
   (runs/power.rst). The patches were not tried on the repaired sources.
-
-- Flat timing of the derivative (signoff/pending, fitter3_flat_timing):
-  after the ingest repair, setup at the slow corner misses by 0.081 ns on
-  rst_n to hist_tready and by 0.070 ns on rst_n into lane 0. The mask of
-  hist_tready by rst_n has 20% of the period, less the derates, for the
-  3.3 mm between the two pins, and rst_n reaches lane 0's response SRAM
-  through 1.7 mm of the top's trunk and some 1.4 ns inside the lane; seven
-  layouts and their causes are in runs/ingest_repair.rst, section 5, wider
-  chain wires among them. Flat timing runs in laypnr, which captures an
-  output port at the reference register's early latency, where sign-off's
-  timer takes the late latency at which the input was launched. On the top
-  alone the mask's path reads -0.059 ns there and +0.226 ns in openroad's
-  timer, which sign-off uses; a copy of flat timing in sta did not annotate
-  the sign-off SPEFs fully, so this was not measured across both levels.
-  The path into lane 0 ends at a register's own clock and reads the same in
-  both. Flat timing reports the miss as listed and fails below that figure.
-  The two-lane part's flat timing passes.
 
 Limits of what was run:
 
@@ -268,11 +268,18 @@ Limits of what was run:
   these reads stay in range or masked after reset is read from the source,
   not proved. The routed top is proved against the synthesized top, which
   is proved against the RTL (tools/README.rst).
-- The derivative top's setup ECO times the routed top in laypnr on
-  sign-off's SPEF, whose reading of paths from port to port is about 0.3 ns
-  worse than sign-off's timer's (runs/ingest_repair.rst, section 5), so it
-  sets such a path aside when no resize gains on it; sign-off judges the
-  result.
+- The derivative's setup ECO times each routed level in the router's
+  session on sign-off's SPEF. The router's timer gives no clock
+  reconvergence credit where launch
+  and capture count from a port budget's reference register, so it reads
+  paths to output ports about 0.15 to 0.3 ns worse than sign-off's timer
+  (runs/reset_paths.rst, section 2). The stage sets such a path aside when
+  no resize gains on it, and sign-off and flat timing judge the result.
+- Flat timing reads one netlist and one SPEF joined from both levels by
+  scripts/flat_merge.py. The join keeps every wire of a net through a lane
+  pin, and a join that loses parasitics fails the check, but the join
+  itself is not compared with an extraction of a flat layout, which the
+  project does not build.
 - The derivative top's routed repair keeps port margins that were set from
   flat timing of the same layout before routing (runs/fitter3.rst, section
   4.4). A layout that changes before routing needs them judged again by
@@ -310,8 +317,8 @@ change scripts of the respin and their spare gate counts, and the
 self-tests of the gate count and of the renaming copy that the respin top's
 proof reads. It then does the same for the three-lane derivative (make
 fitter3-test): its sources, bench, cross runs, coverage and mutants, both
-levels to GDS with the lane's sign-off extraction ahead of the top and the
-top's setup ECO after its routing, and the
+levels to GDS with the lane's setup ECO and sign-off extraction ahead of
+the top and the top's setup ECO after its routing, and the
 checks of both levels, flat timing across both levels among them, with the
 lane master check of the top's scripts. The 68 steps run side by side on a
 pool of 15 cores, each with its own thread count, and each step's times go
@@ -333,8 +340,9 @@ scan checks, the scan shift simulation, the four-state reset check, the
 equivalence proofs of both revisions, the spare gate count with its
 self-test and the XOR below Metal1 of both levels. `make release` then
 applies the release bars to all six sign-off configurations.
-`make signoff-fitter3` builds the derivative's levels, the top's setup ECO
-among them (`make top-eco PART=fitter3`, flow/timing_eco.mk), signs off the
+`make signoff-fitter3` builds the derivative's levels, with the setup ECO
+of each among them (`make lane-eco PART=fitter3` and `make top-eco
+PART=fitter3`, flow/timing_eco.mk), signs off the
 lane, writes its timing views and signs off the top, and runs the same
 project checks and views at PART=fitter3.
 
