@@ -1,24 +1,7 @@
 # ---------------------------------------------------------------
 # flat_load.tcl : top and lanes loaded as hierarchy, one corner
 # ---------------------------------------------------------------
-proc fail {text} {
-    puts stderr "flat_timing: FAIL $text"
-    exit 1
-}
-
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc need_file {path what} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail "$what $path is missing or empty"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] flat_inputs.tcl]
 
 # ===============================================================
 # Inputs
@@ -88,11 +71,6 @@ foreach cell $lane_cells {
 }
 read_spef $top_spef
 
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "the parasitic annotation report was not understood"
-}
 # A driver with nothing to drive has no net in the parasitics: an unread
 # input port, or the output of a spare cell
 proc drives_nothing {name} {
@@ -113,16 +91,7 @@ proc drives_nothing {name} {
     expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1}
 }
 
-set listed {}
-foreach name [lmap pin [regexp -all -inline -line {^\s+\S+$} $annotation] { string trim $pin }] {
-    if {![drives_nothing $name]} {
-        lappend listed $name
-    }
-}
-if {[llength $listed]} {
-    fail "[llength $listed] drivers without parasitics or with part of them ($unannotated and $partial\
-          before drivers of nothing), such as [join [lrange $listed 0 2] {, }]"
-}
+lassign [check_annotation] unannotated partial
 
 # ===============================================================
 # Constraints
