@@ -205,3 +205,33 @@ for byte, and its flat timing reported the miss as listed:
     flat_timing: LISTED func slow: setup -0.081 ns (2 endpoints), hold 0.276 ns (0 endpoints), within the -0.081 ns that signoff/pending lists
 
 Commits after ad7bbc9 change records, documents and one comment only.
+
+7 Run After the Reset Paths Were Closed
+=======================================
+
+A CI run of a fresh clone of commit 658b397, with an empty HOME and the lock
+beside it, ran ``.ci/run`` with the pool held to 7 cores (CI_CORES=7). All
+68 steps passed in 75 minutes. The machine also ran two sign-off runs of
+the derivative, its project checks and a release run at the same time, so
+the time is not comparable with section 6. The derivative's lane step now
+runs the lane's setup ECO, and the lane's timing views follow it. Both
+ECOs made the same moves as in the working clone (12 cells in the lane,
+14 at the top), and flat timing, now in sign-off's timer on the joined
+netlist and SPEF, gave the figures of runs/reset_paths.rst, section 5:
+
+::
+
+    fitter3-flow-lane                  4    11:13    14:36     203     430  passed
+    fitter3-flow-top                   4    18:33    28:05     572    1260  passed
+    flat-timing                        3    21:24    32:22     658    1070  passed
+    fitter3-flat-timing                6    32:24    47:33     909    1704  passed
+    flat_timing: PASS func slow: setup 0.018 ns (0 endpoints), hold 0.240 ns (0 endpoints)
+    flat_timing: PASS func fast: setup 0.618 ns (0 endpoints), hold 0.082 ns (0 endpoints)
+    test: 68 passed, 0 failed, 0 skipped
+
+The routed DEFs of both derivative levels differ from those of the working
+clone in their first line alone, the router's comment that names the tool
+that wrote them; the working clone's were written again from the same
+databases. Commits after 658b397 change records, documents and the shared
+input checks of scripts/flat_inputs.tcl, with which the derivative's flat
+timing and clock checks were run again and passed.

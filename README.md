@@ -326,7 +326,9 @@ to build/ci/times.txt (ci.mk, .ci/step). A CI run of a fresh clone of
 commit d3f14fd with an empty HOME passed in 29 minutes (runs/ci_times.rst),
 where release 1.2's took 95 to 109; one of commit ad7bbc9, with the
 derivative top's setup ECO, on a pool held to 7 cores passed all 68 steps
-in 41 minutes.
+in 41 minutes, and one of commit 658b397, with the lane's setup ECO and
+flat timing in sign-off's timer, passed all 68 on the same pool in 75
+minutes while the machine ran sign-off beside it.
 
 `make signoff` runs `make signoff-fitter` and `make signoff-fitter3`, one
 part after the other; either can run alone. `make signoff-fitter` builds both levels, signs off the lane, writes the lane's
