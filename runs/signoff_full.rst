@@ -691,3 +691,19 @@ check-views         back
 ==================  =============================================================
 
 The derivative is still not signed off, because of the power goals.
+
+8.8 Release Run of the Two-Lane Top, Third Try
+----------------------------------------------
+
+The 'tool:' row of the release mutant bar was tried again with the same
+command and version (signoff 1.6d, ``-j 4 --release``, its own --out), on
+the two-lane layouts rebuilt in the working clone of section 8.7. The
+mutant bar gave the same result as in sections 8.4 and 8.6: 25 of 30
+caught against 26, with survivors 1, 4, 13, 28 and 29. The row stays.
+
+That build held no sign-off run of the two-lane lane and no lane timing
+views from it, so the run also failed on levels (no run of the lane's own
+had judged its GDS), on record (power 39.03 mW against the recorded
+146.99 mW) and on DRC (6,144 metal1_pin_Offgrid markers) and LVS. These
+items were not looked into further, and this run says nothing of them;
+sections 8.1 and 8.4 hold the two-lane part's complete runs.

@@ -228,8 +228,8 @@ Open, each listed in signoff/pending or below with its figure:
   therefore do not pass `--release`, and the design is not signed off for
   release. The release runs of both tops were tried again with the
   same command after its notes on closing were corrected, and the
-  two-lane top's twice after the ingest repair, with the same result
-  (runs/signoff_full.rst, sections 7.3, 8.4 and 8.6).
+  two-lane top's three times after the ingest repair, with the same result
+  (runs/signoff_full.rst, sections 7.3, 8.4, 8.6 and 8.8).
 
 - Workload power of the derivative (two rows in signoff/pending): 54.49 mW
   a lane and 215.56 mW for the block against 49.5 mW and 195.5 mW (runs AH
